@@ -1,0 +1,42 @@
+# CLOCK
+create_clock -name clk_core -period 40.0 [get_ports clk_core]
+set_clock_uncertainty -setup 0.25 [get_clocks clk_core]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
+
+# MODE
+# Scan mode bypasses the reset synchronizer, so rst_core_n drives the flops straight from the pin.
+set_case_analysis 1 [get_ports scan_mode]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# DESIGN RULES
+set_max_fanout 8 [current_design]
+set_max_transition 2.5074 [current_design]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# BOUNDARY PORTS
+# The functional budgets of the func constraints are kept.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk_core]
+set boundary_inputs [get_ports {in_valid in_data* in_first_gate in_first_pulse in_commit cfg_valid cfg_addr* cfg_data* out_ready}]
+set boundary_outputs [get_ports {in_ready sts_idle out_valid out_data* out_last out_first}]
+set_input_delay {*}$core -max 4.0 $boundary_inputs
+set_input_delay {*}$core -min 0.0 $boundary_inputs
+set_output_delay {*}$core -max 4.0 $boundary_outputs
+set_output_delay {*}$core -min 0.0 $boundary_outputs
+
+# SCAN AND RESET PORTS
+# A quarter of the 40 ns shift period on each side, as at the top pins, leaves 20 ns for the hop
+# between partitions in the south band.
+set scan_inputs [get_ports {scan_en scan_in* rst_core_n}]
+set_input_delay {*}$core -max 10.0 $scan_inputs
+set_input_delay {*}$core -min 0.0 $scan_inputs
+set_output_delay {*}$core -max 10.0 [get_ports scan_out*]
+set_output_delay {*}$core -min 0.0 [get_ports scan_out*]

@@ -1,0 +1,75 @@
+include = "signoff/rize_wf.limits.toml"
+design = "designs/rize_wf.json"
+patience = 2
+
+[files]
+synth = "build/rize_wf/synth/rize_wf.v"
+def = "build/rize_wf/final/rize_wf.def"
+gds = "build/rize_wf/final/rize_wf.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rize_wf_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rize_wf_shift.sdc"]
+
+# Ports that the specification's budgets leave open: clocks, resets, scan pins in functional
+# mode and functional pins in shift mode, at the tightest of the interface budgets
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "wf_beam"
+lef = "build/wf_beam/views/wf_beam.lef"
+gds = "build/wf_beam/final/wf_beam.gds"
+lib = { slow = "build/wf_beam/views/wf_beam_slow.lib", typical = "build/wf_beam/views/wf_beam_typ.lib", fast = "build/wf_beam/views/wf_beam_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after placement, and the RTL ties scan_out low and leaves scan_in unread"
+
+# RESETS
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+modes = ["func"]
+reason = "raw asynchronous core reset into the top's reset synchronizer, the partitions' own synchronizers and the core-reset level in clk_fabric"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_fabric_n"]
+modes = ["func"]
+reason = "HRESETn is timed to clk_fabric and reaches clk_core only through the capture flop of the fabric-reset level"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_fabric_n"]
+modes = ["shift"]
+reason = "scan mode bypasses the reset synchronizers, and the tester holds both resets steady while it shifts"
+
+# CLOCK DOMAINS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_xfer.run_fabric", "u_cfg_xfer.request", "u_cfg_xfer.ack", "u_cfg_xfer.core_idle"]
+reason = "enable level, request and acknowledge of the transfer handshake, and the core idle level, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_dist.marker_toggle", "u_dist.beam_order_toggle"]
+reason = "error events cross as toggles, one synchronizer for each kind"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_xfer.held_index", "u_cfg_xfer.held_data"]
+reason = "index and data are held by the fabric side while the request is up, and the core takes them only on the synchronized request"
