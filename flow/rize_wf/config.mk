@@ -1,0 +1,83 @@
+export DESIGN_NAME = rize_wf
+export DESIGN_NICKNAME = rize_wf
+export PLATFORM = ihp-sg13g2
+
+REPO_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+RIZE_WF_FLOW := $(REPO_ROOT)/flow/rize_wf
+COMMON_FLOW := $(REPO_ROOT)/flow/common
+
+# NETLIST AND CONSTRAINTS
+export SYNTH_NETLIST_FILES ?= $(REPO_ROOT)/build/rize_wf/synth/rize_wf.v
+export SDC_FILE ?= $(REPO_ROOT)/constraints/rize_wf_func.sdc
+
+# PARTITION VIEWS
+# The abstract and one Liberty view per corner, each written in a session of
+# its own from the partition's database.
+WF_BEAM_VIEWS ?= $(REPO_ROOT)/build/wf_beam/views
+export WF_BEAM_LEF = $(WF_BEAM_VIEWS)/wf_beam.lef
+export ADDITIONAL_LEFS = $(WF_BEAM_LEF)
+export ADDITIONAL_GDS = $(WF_BEAM_VIEWS)/wf_beam.gds
+
+# LIBRARIES
+KIT_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(KIT_CELLS)/sg13g2_stdcell_slow_1p08V_125C.lib $(WF_BEAM_VIEWS)/wf_beam_slow.lib
+export FAST_LIB_FILES = $(KIT_CELLS)/sg13g2_stdcell_fast_1p32V_m40C.lib $(WF_BEAM_VIEWS)/wf_beam_fast.lib
+export TYP_LIB_FILES = $(KIT_CELLS)/sg13g2_stdcell_typ_1p20V_25C.lib $(WF_BEAM_VIEWS)/wf_beam_typ.lib
+
+# APPROVED CELLS
+CELL_LIST_DIR ?= $(REPO_ROOT)/build/cells
+-include $(CELL_LIST_DIR)/cells.mk
+ifeq ($(strip $(CELL_LIST_DONT_USE)),)
+  $(error no cell list in $(CELL_LIST_DIR); build it first)
+endif
+export DONT_USE_CELLS = $(CELL_LIST_DONT_USE)
+export CTS_BUF_LIST = $(CELL_LIST_CLOCK_BUFFERS)
+
+# FLOORPLAN
+# The strip is 250 um of west end, four partitions and three channels wide,
+# and the partition plus two bands of 13 rows high. The outline script reads
+# the partition's size and supply pitch from its abstract and picks the
+# channel that keeps all four copies on that pitch.
+STRIP := $(shell tclsh $(RIZE_WF_FLOW)/outline.tcl $(WF_BEAM_LEF))
+ifneq ($(.SHELLSTATUS),0)
+  $(error no strip outline from $(WF_BEAM_LEF))
+endif
+export DIE_AREA = $(wordlist 1,4,$(STRIP))
+export CORE_AREA = $(wordlist 5,8,$(STRIP))
+export STRIP_CHANNEL = $(word 9,$(STRIP))
+export STRIP_BAND = $(word 10,$(STRIP))
+export STRIP_WEST_END = $(word 11,$(STRIP))
+
+export MAKE_TRACKS = $(COMMON_FLOW)/tracks.tcl
+export FASTROUTE_TCL = $(COMMON_FLOW)/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(COMMON_FLOW)/scan_swap.tcl
+export IO_CONSTRAINTS = $(RIZE_WF_FLOW)/pins.tcl
+export IO_PLACER_V = Metal4
+export IO_PLACER_H = Metal3
+
+# PARTITIONS
+export MACRO_PLACEMENT_TCL = $(RIZE_WF_FLOW)/partitions.tcl
+export MACRO_PLACE_HALO = 20 3.78
+export TAPCELL_TCL = $(RIZE_WF_FLOW)/rows.tcl
+
+# POWER GRID
+export PDN_TCL = $(RIZE_WF_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(RIZE_WF_FLOW)/supply_joints.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.6
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(RIZE_WF_FLOW)/place_report.tcl
+
+# CLOCK TREE
+# The Liberty fanout limit of 8 binds the clock tree as well.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export HOLD_SLACK_MARGIN = 0.1
+
+# ROUTING
+# TopMetal2 is left to the chip's supply.
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1

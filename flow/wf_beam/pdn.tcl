@@ -1,0 +1,33 @@
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# TopMetal1 stripes are the partition's supply pins. The top lays its own
+# TopMetal1 stripes on the same pitch and offset, counted from the core origin
+# (4.8, 7.56), and joins them from TopMetal2.
+# Metal5 stripes in the logic column would run beside the Metal1 rails and
+# never cross them, and the grid builder then stops on channels it cannot
+# repair. Metal5 is therefore striped over the SRAMs only, and the rails reach
+# TopMetal1 through via stacks.
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width 3.0 -pitch 75.6 -offset 13.6
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# SRAM GRID
+# The SRAM supply pins (VDD!, VDDARRAY!, VSS!) run upright on Metal4 over the
+# full macro. Metal5 stripes cross them every 40.32 um and meet the core's
+# TopMetal1 stripes above. Metal5 is the only signal layer over the SRAMs, so
+# the stripes are kept sparse.
+define_pdn_grid -name sram -macro -cells {RM_IHPSG13_1P_512x64_c2_bm_bist} \
+  -voltage_domains CORE -grid_over_boundary
+add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 40.32 -offset 5.0
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
