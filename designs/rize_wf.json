@@ -24,25 +24,71 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 8.333, "target_ns": 8.333},
-    {"port": "clk_fabric", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk_core",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    },
+    {
+      "port": "clk_fabric",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_fabric_n", "active": "low", "sync": false}
+    {
+      "port": "rst_fabric_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "rize_wf_tb",
-    "files": ["tb/rize_wf_tb.sv"],
+    "files": [
+      "tb/rize_wf_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
-    "plusargs": ["+test=workload"]
+    "data": [
+      "tests/cases"
+    ],
+    "plusargs": [
+      "+test=workload",
+      "+test=odd_length",
+      "+test=order_switch",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=registers",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=enable_toggle",
+      "+test=line_errors"
+    ],
+    "seconds": 40
   },
   "spec": "doc/spec.rst",
   "model": "model/wf_model.py",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "wf_beam"],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "wf_beam"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/rize_wf/config.mk", "sdc": ["constraints/rize_wf_func.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/rize_wf/config.mk",
+    "sdc": [
+      "constraints/rize_wf_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -19,9 +19,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 8.333, "target_ns": 8.333}
+    {
+      "port": "clk_core",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "rize_wf_tb",
     "files": [
@@ -33,15 +41,42 @@
       "tb/rize_wf_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "instance": "dut.u_beam0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=odd_length",
+      "+test=order_switch",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=registers",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=enable_toggle",
+      "+test=line_errors"
+    ],
+    "seconds": 40
   },
   "spec": "doc/spec.rst",
   "model": "model/wf_model.py",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/wf_beam/config.mk", "sdc": ["constraints/wf_beam_func.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/wf_beam/config.mk",
+    "sdc": [
+      "constraints/wf_beam_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
