@@ -1,4 +1,4 @@
-// Top of the wall filter: register block, beam distribution, result merge and four partitions.
+// Top level of the wall filter with its four beam partitions.
 module rize_wf
   import wf_pkg::*;
 (

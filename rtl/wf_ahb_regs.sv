@@ -44,7 +44,7 @@ module wf_ahb_regs
     PHASE_ERROR_END
   } phase_t;
 
-  // Word indexes of haddr[8:2]; bits 11:9 of a mapped address are zero
+  // Word indexes are haddr[8:2], since bits 11:9 of every mapped address are zero
   localparam logic [6:0] WORD_CTRL = 7'd0;
   localparam logic [6:0] WORD_STATUS = 7'd1;
   localparam logic [6:0] WORD_ERROR = 7'd2;

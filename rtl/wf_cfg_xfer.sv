@@ -131,7 +131,7 @@ module wf_cfg_xfer
         end
       end
       ENGINE_REQUEST: begin
-        // A core reset abandons the transfer; the reload after it sends the register again.
+        // A core reset abandons the transfer, and the reload after it sends the register again.
         if (ack_sync || core_in_reset) begin
           engine_next = ENGINE_RELEASE;
         end
