@@ -73,3 +73,8 @@ reason = "error events cross as toggles, one synchronizer for each kind"
 scheme = "qualified"
 from = ["u_cfg_xfer.held_index", "u_cfg_xfer.held_data"]
 reason = "index and data are held by the fabric side while the request is up, and the core takes them only on the synchronized request"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "AHB-Lite SEQ and NONSEQ transfers are served alike, since every register access is a single word, so only htrans[1] is decoded"
