@@ -24,13 +24,18 @@ WF_BEAM_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SDC_FILE=$(abspath $(WF_BEAM_SDC)) \
   -o $(WF_BEAM_RESULTS)/1_2_yosys.v -o $(WF_BEAM_RESULTS)/1_2_yosys.sdc
 
-.PHONY: wf_beam-netlist wf_beam-floorplan wf_beam-place wf_beam-place-report wf_beam-check wf_beam-clean-layout
+.PHONY: wf_beam-netlist wf_beam-floorplan wf_beam-place wf_beam-place-report wf_beam-check wf_beam-views \
+  wf_beam-views-write wf_beam-clean-layout
 
 # A new netlist, SDC, cell list or flow script voids every stage, since the
 # flow's make neither sees the netlist behind -o nor follows its hook scripts.
 # Under the top Makefile the netlist and cell list have rules of their own.
+# Scripts that only read a finished database (views, pictures, the congestion
+# estimate) void nothing.
+LAYOUT_READERS := flow/wf_beam/views.tcl flow/common/picture.tcl flow/common/congestion.tcl \
+  flow/common/write_def.tcl
 WF_BEAM_INPUTS = $(WF_BEAM_NETLIST) $(WF_BEAM_SDC) build/cells/cells.mk \
-  $(sort $(wildcard flow/wf_beam/*) $(wildcard flow/common/*))
+  $(filter-out $(LAYOUT_READERS),$(sort $(wildcard flow/wf_beam/*) $(wildcard flow/common/*)))
 
 wf_beam-netlist: $(WF_BEAM_NETLIST) $(WF_BEAM_SDC) build/cells/dont_use.txt
 	@for file in $(WF_BEAM_INPUTS); do \
@@ -60,17 +65,18 @@ wf_beam-place: wf_beam-floorplan
 # router's database
 WF_BEAM_LEFS = $(FLOW_HOME)/platforms/$(ORFS_PLATFORM)/lef/sg13g2_stdcell.lef \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
-WF_BEAM_VIEW_ENV = TECH_LEF=$(FLOW_HOME)/platforms/$(ORFS_PLATFORM)/lef/sg13g2_tech.lef \
+WF_BEAM_REPORT_ENV = TECH_LEF=$(FLOW_HOME)/platforms/$(ORFS_PLATFORM)/lef/sg13g2_tech.lef \
   LEFS="$(WF_BEAM_LEFS)" PLACED_DEF=$(WF_BEAM_RESULTS)/3_3_place_gp.def \
-  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5
+  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 FASTROUTE_TCL=$(CURDIR)/flow/common/fastroute.tcl
 
 wf_beam-place-report: wf_beam-place
 	@mkdir -p $(WF_BEAM_LAYOUT)
-	cd $(WF_BEAM_LAYOUT) && $(WF_BEAM_VIEW_ENV) CONGESTION_REPORT=$(WF_BEAM_LAYOUT)/3_3_congestion.rpt \
+	cd $(WF_BEAM_LAYOUT) && $(WF_BEAM_REPORT_ENV) CONGESTION_REPORT=$(WF_BEAM_LAYOUT)/3_3_congestion.rpt \
 	  $(ROUTER_EXE) -threads $(ORFS_THREADS) -exit $(CURDIR)/flow/common/congestion.tcl \
 	  > $(WF_BEAM_LAYOUT)/3_3_congestion.log 2>&1
 	grep -A12 "Final congestion report" $(WF_BEAM_LAYOUT)/3_3_congestion.log
-	cd $(WF_BEAM_LAYOUT) && $(WF_BEAM_VIEW_ENV) PICTURE=$(WF_BEAM_LAYOUT)/3_3_place_gp.png \
+	rm -f $(WF_BEAM_LAYOUT)/3_3_place_gp.png
+	cd $(WF_BEAM_LAYOUT) && $(WF_BEAM_REPORT_ENV) PICTURE=$(WF_BEAM_LAYOUT)/3_3_place_gp.png \
 	  QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -exit $(CURDIR)/flow/common/picture.tcl \
 	  > $(WF_BEAM_LAYOUT)/3_3_picture.log 2>&1
 	test -s $(WF_BEAM_LAYOUT)/3_3_place_gp.png
@@ -81,6 +87,51 @@ wf_beam-check: wf_beam-place
 	  $(ROUTER_EXE) -threads $(ORFS_THREADS) -exit $(CURDIR)/flow/common/write_def.tcl > /dev/null
 	python3 scripts/check_floorplan.py --def $(WF_BEAM_RESULTS)/3_place.def \
 	  --config flow/wf_beam/config.mk $(addprefix --lef ,$(WF_BEAM_LEFS))
+
+# VIEWS
+# The abstract and one Liberty view per corner, each in a laypnr session of its
+# own, from the latest database of the partition (WF_BEAM_VIEW_SOURCE names
+# another stage). The views SDC drops the driving cell of the ports, which the
+# timing model would otherwise count into every arc.
+WF_BEAM_VIEWS ?= $(CURDIR)/build/wf_beam/views
+WF_BEAM_VIEW_STAGES := 6_final 5_route 4_cts 3_place
+WF_BEAM_VIEW_SOURCE ?= $(firstword $(foreach stage,$(WF_BEAM_VIEW_STAGES),\
+  $(if $(wildcard $(WF_BEAM_RESULTS)/$(stage).odb),$(stage))))
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+WF_BEAM_SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
+WF_BEAM_CORNER_slow := slow_1p08V_125C slow_1p08V_125C
+WF_BEAM_CORNER_typ := typ_1p20V_25C typ_1p20V_25C
+WF_BEAM_CORNER_fast := fast_1p32V_m40C fast_1p32V_m55C
+wf_beam_view_libs = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_$(word 1,$(WF_BEAM_CORNER_$(1))).lib \
+  $(KIT_REF)/sg13g2_sram/lib/$(WF_BEAM_SRAM)_$(word 2,$(WF_BEAM_CORNER_$(1))).lib
+wf_beam_view = cd $(WF_BEAM_VIEWS) && VIEW_KIND=$(1) VIEW_LIBS="$(call wf_beam_view_libs,$(2))" \
+  VIEW_OUT=$(WF_BEAM_VIEWS)/$(3) VIEW_SOURCE=$(WF_BEAM_RESULTS)/$(WF_BEAM_VIEW_SOURCE).odb \
+  VIEW_SDC=$(WF_BEAM_VIEWS)/wf_beam_views.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/$(ORFS_PLATFORM) \
+  $(ROUTER_EXE) -threads $(ORFS_THREADS) -exit $(CURDIR)/flow/wf_beam/views.tcl > $(1).log 2>&1 \
+  || { tail -20 $(WF_BEAM_VIEWS)/$(1).log; exit 1; }
+
+# The source is looked up after placement has run, so a second make expands it
+wf_beam-views: wf_beam-place
+	$(MAKE) --no-print-directory wf_beam-views-write
+
+wf_beam-views-write:
+	@test -n "$(WF_BEAM_VIEW_SOURCE)" -a -s "$(WF_BEAM_RESULTS)/$(WF_BEAM_VIEW_SOURCE).odb" || \
+	  { echo "wf_beam-views: no partition database $(or $(WF_BEAM_VIEW_SOURCE),among $(WF_BEAM_VIEW_STAGES))"; exit 1; }
+	@mkdir -p $(WF_BEAM_VIEWS)
+	@rm -f $(WF_BEAM_VIEWS)/wf_beam.lef $(WF_BEAM_VIEWS)/wf_beam_*.lib $(WF_BEAM_VIEWS)/*.log
+	@echo "wf_beam-views: from $(WF_BEAM_VIEW_SOURCE).odb"
+	grep -v '^set_driving_cell' $(WF_BEAM_SDC) > $(WF_BEAM_VIEWS)/wf_beam_views.sdc
+	@! grep -q set_driving_cell $(WF_BEAM_VIEWS)/wf_beam_views.sdc || \
+	  { echo "wf_beam-views: a set_driving_cell line is left in the views SDC"; exit 1; }
+	$(call wf_beam_view,abstract,slow,wf_beam.lef)
+	$(call wf_beam_view,slow,slow,wf_beam_slow.lib)
+	$(call wf_beam_view,typ,typ,wf_beam_typ.lib)
+	$(call wf_beam_view,fast,fast,wf_beam_fast.lib)
+	@for view in wf_beam.lef wf_beam_slow.lib wf_beam_typ.lib wf_beam_fast.lib; do \
+	  test -s $(WF_BEAM_VIEWS)/$$view || { echo "wf_beam-views: $$view was not written"; exit 1; }; \
+	done
+	@! grep -H -E '^\[?ERROR' $(WF_BEAM_VIEWS)/*.log || { echo "wf_beam-views: errors in the logs"; exit 1; }
+	@grep -H -E '^ *(SIZE|library ?\()' $(WF_BEAM_VIEWS)/wf_beam.lef $(WF_BEAM_VIEWS)/wf_beam_*.lib
 
 wf_beam-clean-layout:
 	rm -rf $(WF_BEAM_WORK) $(WF_BEAM_LAYOUT)

@@ -30,10 +30,12 @@ RIZE_WF_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: rize_wf-netlist rize_wf-floorplan rize_wf-place rize_wf-place-report rize_wf-views \
   rize_wf-clean-layout
 
-# A new netlist, SDC or partition view voids every stage, since -o hides the
-# netlist from make
+# A new netlist, SDC, partition view, cell list or flow script voids every
+# stage, since -o hides the netlist from make and the flow's make follows no
+# hook script
 RIZE_WF_INPUTS = $(RIZE_WF_NETLIST) $(RIZE_WF_SDC) $(WF_BEAM_VIEWS)/wf_beam.lef \
-  $(WF_BEAM_VIEWS)/wf_beam_slow.lib $(WF_BEAM_VIEWS)/wf_beam_fast.lib
+  $(WF_BEAM_VIEWS)/wf_beam_slow.lib $(WF_BEAM_VIEWS)/wf_beam_fast.lib build/cells/cells.mk \
+  $(filter-out $(LAYOUT_READERS),$(sort $(wildcard flow/rize_wf/*) $(wildcard flow/common/*)))
 
 rize_wf-netlist:
 	@for file in $(RIZE_WF_INPUTS); do \
@@ -42,13 +44,15 @@ rize_wf-netlist:
 	@mkdir -p $(RIZE_WF_WORK)
 	@sha256sum $(RIZE_WF_INPUTS) > $(RIZE_WF_WORK)/inputs.new
 	@if ! cmp -s $(RIZE_WF_WORK)/inputs.new $(RIZE_WF_WORK)/inputs.sha256; then \
-	  echo "rize_wf: new netlist, constraints or partition views, layout starts over"; \
+	  echo "rize_wf: new netlist, constraints, partition views or flow scripts, layout starts over"; \
 	  rm -rf $(RIZE_WF_WORK)/results $(RIZE_WF_WORK)/logs $(RIZE_WF_WORK)/reports \
 	    $(RIZE_WF_WORK)/objects $(RIZE_WF_LAYOUT); \
 	  mkdir -p $(RIZE_WF_RESULTS); \
 	  cp $(RIZE_WF_NETLIST) $(RIZE_WF_RESULTS)/1_2_yosys.v; \
 	  cp $(RIZE_WF_SDC) $(RIZE_WF_RESULTS)/1_2_yosys.sdc; \
 	  mv $(RIZE_WF_WORK)/inputs.new $(RIZE_WF_WORK)/inputs.sha256; \
+	else \
+	  rm $(RIZE_WF_WORK)/inputs.new; \
 	fi
 
 rize_wf-floorplan: rize_wf-netlist
@@ -68,14 +72,16 @@ rize_wf-place-report: rize_wf-place
 	  TECH_LEF=$(ORFS_PLATFORM_DIR)/lef/sg13g2_tech.lef LEFS="$(RIZE_WF_LEFS)" \
 	  PLACED_DEF=$(RIZE_WF_RESULTS)/3_3_place_gp.def \
 	  CONGESTION_REPORT=$(RIZE_WF_LAYOUT)/3_3_congestion.rpt \
-	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
+	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 FASTROUTE_TCL=$(CURDIR)/flow/rize_wf/fastroute.tcl \
 	  $(ROUTER_EXE) -threads $(ORFS_THREADS) -exit $(CURDIR)/flow/common/congestion.tcl \
 	  > $(RIZE_WF_LAYOUT)/3_3_congestion.log 2>&1
 	@grep -E "Total|overflow" $(RIZE_WF_LAYOUT)/3_3_congestion.log | tail -n 12
+	rm -f $(RIZE_WF_LAYOUT)/3_3_place_gp.png
 	cd $(RIZE_WF_LAYOUT) && QT_QPA_PLATFORM=offscreen \
 	  TECH_LEF=$(ORFS_PLATFORM_DIR)/lef/sg13g2_tech.lef LEFS="$(RIZE_WF_LEFS)" \
 	  PLACED_DEF=$(RIZE_WF_RESULTS)/3_3_place_gp.def PICTURE=$(RIZE_WF_LAYOUT)/3_3_place_gp.png \
-	  $(LAYOUT_VIEWER) -exit $(CURDIR)/flow/common/picture.tcl 2>&1 | tail -n 3
+	  $(LAYOUT_VIEWER) -exit $(CURDIR)/flow/common/picture.tcl > $(RIZE_WF_LAYOUT)/3_3_picture.log 2>&1
+	test -s $(RIZE_WF_LAYOUT)/3_3_place_gp.png
 
 rize_wf-clean-layout:
 	rm -rf $(RIZE_WF_WORK) $(RIZE_WF_LAYOUT)
