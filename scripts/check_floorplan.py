@@ -17,6 +17,7 @@ TOP_SIGNAL_LAYER = 'Metal5'
 SUPPLY_PIN_LAYER = 'TopMetal1'
 LAYERS = ['Metal1', 'Metal2', 'Metal3', 'Metal4', 'Metal5', 'TopMetal1', 'TopMetal2']
 CORNER_SHARE = 0.1                 # scan pins lie in this share of the width at their corner
+CHANNEL_UM = (20.0, 40.0)          # room for the top's vertical nets, and the limit between partitions
 
 NORTH_PORTS = re.compile(r'^(clk_core|rst_core_n|in_\w+|cfg_\w+|sts_\w+|scan_mode|scan_en)(\[\d+\])?$')
 SOUTH_PORTS = re.compile(r'^(out_\w+|scan_in|scan_out)(\[\d+\])?$')
@@ -108,16 +109,24 @@ def read_def(path):
         design['components'].append(component)
 
     for words in def_statements(lines, 'PINS'):
-        pin = {'name': words[1], 'use': 'SIGNAL', 'layers': set(), 'status': 'UNPLACED'}
+        pin = {'name': words[1], 'use': 'SIGNAL', 'layers': set(), 'status': 'UNPLACED', 'rects': []}
+        shapes = []
         for index, word in enumerate(words):
             if word == 'USE':
                 pin['use'] = words[index + 1]
             elif word == 'LAYER':
                 pin['layers'].add(words[index + 1])
+                corners = [float(number) for number in words[index + 2:index + 10] if re.match(r'^-?\d+$', number)]
+                shapes.append((words[index + 1], corners[:4]))
             elif word in ('PLACED', 'FIXED', 'COVER'):
                 pin['status'] = word
                 pin['x'] = float(words[index + 2])
                 pin['y'] = float(words[index + 3])
+                # Shapes of each port are relative to its own placement point
+                for layer, (x1, y1, x2, y2) in shapes:
+                    pin['rects'].append((layer, pin['x'] + min(x1, x2), pin['y'] + min(y1, y2),
+                                         pin['x'] + max(x1, x2), pin['y'] + max(y1, y2)))
+                shapes = []
         design['pins'].append(pin)
 
     for words in def_statements(lines, 'BLOCKAGES'):
@@ -286,6 +295,7 @@ def check_design(design, settings, sizes, failures):
     for pin in supply_pins:
         failures.check(pin['layers'] == {SUPPLY_PIN_LAYER},
                        f"supply pin {pin['name']} is on {sorted(pin['layers'])}, not {SUPPLY_PIN_LAYER}")
+    check_supply_stripes(design, supply_pins, failures)
     for net, layers in design['special'].items():
         failures.check({'Metal1', 'Metal5', SUPPLY_PIN_LAYER} <= layers,
                        f'supply net {net} has wires on {sorted(layers)}, short of Metal1, Metal5 and {SUPPLY_PIN_LAYER}')
@@ -297,6 +307,35 @@ def check_design(design, settings, sizes, failures):
     # Scan
     plain = [component['name'] for component in components if PLAIN_FLOPS.match(component['master'])]
     failures.check(not plain, f'{len(plain)} flops are not scan flops, first {plain[:3]}')
+
+
+def check_supply_stripes(design, supply_pins, failures):
+    # The top meets each TopMetal1 stripe end to end in its bands, and every copy must sit on the
+    # stripe pitch, so the partition width plus one channel is a whole number of pitches.
+    dbu = design['dbu']
+    die = design['die']
+    height = die[3] - die[1]
+    centres = []
+    for pin in supply_pins:
+        stripes = [rect for rect in pin['rects'] if rect[0] == SUPPLY_PIN_LAYER and rect[4] - rect[2] >= 0.9 * height]
+        for _, x1, y1, x2, y2 in stripes:
+            failures.check(y1 <= die[1] and y2 >= die[3],
+                           f"supply stripe of {pin['name']} at x {(x1 + x2) / 2 / dbu:.2f} um stops short of the "
+                           f'{"south" if y1 > die[1] else "north"} edge')
+        centres.extend(round((x1 + x2) / 2) for _, x1, _, x2, _ in stripes)
+    centres = sorted(set(centres))
+    if not failures.check(len(centres) >= 3, f'{len(centres)} TopMetal1 supply stripes, too few for a pitch'):
+        return
+    steps = {second - first for first, second in zip(centres, centres[1:])}
+    if not failures.check(len(steps) == 1, f'TopMetal1 supply stripes are not evenly spaced ({sorted(steps)})'):
+        return
+    pitch = 2 * steps.pop()
+    width = die[2] - die[0]
+    channel = (pitch - width % pitch) % pitch
+    print(f'supply pitch {pitch / dbu:.2f} um, channel {channel / dbu:.2f} um to the next copy')
+    failures.check(CHANNEL_UM[0] * dbu <= channel <= CHANNEL_UM[1] * dbu,
+                   f'width {width / dbu:.2f} um on a supply pitch of {pitch / dbu:.2f} um needs a channel of '
+                   f'{channel / dbu:.2f} um, outside {CHANNEL_UM[0]:.0f} to {CHANNEL_UM[1]:.0f} um')
 
 
 def main():

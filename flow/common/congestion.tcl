@@ -6,5 +6,5 @@ foreach lef $::env(LEFS) {
 }
 read_def $::env(PLACED_DEF)
 
-source [file dirname [info script]]/fastroute.tcl
+source $::env(FASTROUTE_TCL)
 global_route -allow_congestion -congestion_report_file $::env(CONGESTION_REPORT) -verbose

@@ -5,12 +5,11 @@ foreach lef $::env(LEFS) {
 }
 read_def $::env(PLACED_DEF)
 
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Misc/Instances/Blockages" visible true
-gui::set_display_controls "Misc/Scale bar" visible true
-gui::set_display_controls "Shape Types/*" visible true
-gui::fit
-save_image -resolution 1.5 $::env(PICTURE)
+# Display controls are set through save_image, since the viewer ignores
+# set_display_controls without its window. Port markers and the supply grid
+# are left out: at the top they hid the cells in the bands.
+save_image -width 2400 \
+  -display_option {"Shape Types/Pins" false} \
+  -display_option {"Nets/Power" false} \
+  -display_option {"Nets/Ground" false} \
+  $::env(PICTURE)

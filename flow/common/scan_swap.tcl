@@ -24,12 +24,20 @@ foreach inst [$block getInsts] {
     error "scan swap: $master_name has no scan twin sg13g2_s$flop"
   }
 
+  # Supply pins are known by the cell's own pin type, whatever net they are on
+  # by now. The grid's global connection joins the twin's supply pins later.
   set name [$inst getName]
   set connections {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
-      lappend connections [[$iterm getMTerm] getName] $net
+    if { $net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND} } {
+      continue
+    }
+    lappend connections [[$iterm getMTerm] getName] $net
+  }
+  foreach {pin net} $connections {
+    if { [$twin findMTerm $pin] eq "NULL" } {
+      error "scan swap: sg13g2_s$flop has no pin $pin for [$net getName] of $name"
     }
   }
   set module [$inst getModule]

@@ -36,7 +36,7 @@ export CTS_BUF_LIST = $(CELL_LIST_CLOCK_BUFFERS)
 
 # FLOORPLAN
 # The strip is 250 um of west end, four partitions and three channels wide,
-# and the partition plus two bands of 13 rows high. The outline script reads
+# and the partition plus two bands of 15 rows high. The outline script reads
 # the partition's size and supply pitch from its abstract and picks the
 # channel that keeps all four copies on that pitch.
 STRIP := $(shell tclsh $(RIZE_WF_FLOW)/outline.tcl $(WF_BEAM_LEF))
@@ -50,7 +50,7 @@ export STRIP_BAND = $(word 10,$(STRIP))
 export STRIP_WEST_END = $(word 11,$(STRIP))
 
 export MAKE_TRACKS = $(COMMON_FLOW)/tracks.tcl
-export FASTROUTE_TCL = $(COMMON_FLOW)/fastroute.tcl
+export FASTROUTE_TCL = $(RIZE_WF_FLOW)/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(COMMON_FLOW)/scan_swap.tcl
 export IO_CONSTRAINTS = $(RIZE_WF_FLOW)/pins.tcl
 export IO_PLACER_V = Metal4
@@ -58,7 +58,13 @@ export IO_PLACER_H = Metal3
 
 # PARTITIONS
 export MACRO_PLACEMENT_TCL = $(RIZE_WF_FLOW)/partitions.tcl
-export MACRO_PLACE_HALO = 20 3.78
+# The flow's macro placer lays soft blockages of the halo round each fixed
+# partition. At the east copy, which ends on the die edge, they covered both
+# bands over its full width, so the halo is kept off the placer and the rows
+# keep their own.
+export MACRO_PLACE_HALO = 0 0
+export MACRO_ROWS_HALO_X = 20
+export MACRO_ROWS_HALO_Y = 3.78
 export TAPCELL_TCL = $(RIZE_WF_FLOW)/rows.tcl
 
 # POWER GRID
@@ -66,7 +72,11 @@ export PDN_TCL = $(RIZE_WF_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(RIZE_WF_FLOW)/supply_joints.tcl
 
 # PLACEMENT
-export PLACE_DENSITY = 0.6
+# Cells fill about a fifth of the bands and the west end. At a target density
+# of 0.6 they clustered round the input register and the partition pins, and
+# the north band overflowed; at 0.3 global placement spread them over the whole
+# strip and failed timing by tens of ns.
+export PLACE_DENSITY = 0.4
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(RIZE_WF_FLOW)/place_report.tcl

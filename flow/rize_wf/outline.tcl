@@ -92,11 +92,14 @@ while { $channel + $supply_pitch <= $channel_limit } {
 }
 
 # BANDS AND MARGINS
-# Each band is 13 rows (49.14 um), with one more row of margin to the die edge,
-# since the core must start on the row grid. The west end is 250 um up to the
-# next site. Partition 3 ends at the east edge of the die.
+# Each band is 15 rows (56.7 um), with one more row of margin to the die edge,
+# since the core must start on the row grid. At 13 rows the north band
+# overflowed Metal3 in the global route estimate between the input register
+# and the two west partitions. The partition outline is derived for this band
+# height, so the two change together. The west end is 250 um up to the next
+# site. Partition 3 ends at the east edge of the die.
 set row_height 3.78
-set band [expr { 13 * $row_height }]
+set band [expr { 15 * $row_height }]
 set margin_y $row_height
 set margin_west [expr { 2 * $site_width }]
 set west_end [snap_up 250.0 $site_width]
@@ -104,8 +107,8 @@ set west_end [snap_up 250.0 $site_width]
 set die_width [expr { $west_end + 4 * $width + 3 * $channel }]
 set die_height [expr { 2 * $margin_y + 2 * $band + $height }]
 set aspect [expr { $die_width / $die_height }]
-if { $aspect < 4.4 || $aspect > 4.6 } {
-  fail [format "die %.2f x %.2f has an aspect of %.2f, not 4.5 within 0.1" $die_width $die_height $aspect]
+if { abs($aspect - 4.5) > 0.01 } {
+  fail [format "die %.2f x %.2f has an aspect of %.3f, not 4.5 within 0.01" $die_width $die_height $aspect]
 }
 
 puts [format "%.3f %.3f %.3f %.3f  %.3f %.3f %.3f %.3f  %.3f %.3f %.3f %.3f" \

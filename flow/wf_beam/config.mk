@@ -40,15 +40,24 @@ export CTS_BUF_LIST = $(CELL_LIST_CLOCK_BUFFERS)
 #   scan        4,922 flops swapped for scan flops      71,618 um2
 #   growth      clock tree and repair, 18%             112,982 um2
 #   core        (740,665 + 600,410) / 0.52           2,578,991 um2
-# Four partitions, a 250 um west end and three 40 um channels make the strip
-# 4.5 times as wide as a partition is high with its two 50 um bands:
-#   (370 + 4 w) / (h + 100) = 4.5, so w = 1.125 h + 20
+# The top joins its TopMetal1 supply stripes to the partition's end to end, so
+# the partition width w plus one channel c is a whole number n of supply
+# pitches p. The strip is a 250.08 um west end, four partitions and three
+# channels wide, and the partition height h plus two bands of 15 rows and two
+# rows of margin (120.96 um) high, at 4.5:1:
+#   250.08 + 4 w + 3 c = 4.5 (h + 120.96)
 # With margins of 4.8 um (ten sites) east and west and 7.56 um (two rows)
-# north and south, (w - 9.6) (h - 15.12) = 2,578,991 um2 gives h = 1,517.1 um.
-# Rounded up to whole rows and sites, the outline is 1,729.92 x 1,519.56 um,
-# the strip 7,289.68 x 1,619.56 um (4.50:1) and the logic column 926 um wide.
-export DIE_AREA = 0 0 1729.92 1519.56
-export CORE_AREA = 4.8 7.56 1725.12 1512.0
+# north and south, (w - 9.6) (h - 15.12) = 2,578,991 um2. At c = 20 to 40 um
+# this gives h = 1,500 to 1,507 um and w = 1,739 to 1,746 um. n = 23 to 25
+# keeps the pitch between 70 and 78 um, and the 3 um stripes near 8% of
+# TopMetal1. On the site grid n = 24 comes closest to 4.5:1, with p = 73.92 um
+# (154 sites) and c = 32.16 um, so w = 24 p - c = 1,741.92 um, and h rounds up
+# to 398 rows:
+#   core    1,732.32 x 1,489.32 um = 2,579,996 um2
+#   strip   7,314.24 x 1,625.40 um, 4.50:1
+# The logic column west of the SRAM column is then 938 um wide.
+export DIE_AREA = 0 0 1741.92 1504.44
+export CORE_AREA = 4.8 7.56 1737.12 1496.88
 
 export MAKE_TRACKS = $(COMMON_FLOW)/tracks.tcl
 export FASTROUTE_TCL = $(COMMON_FLOW)/fastroute.tcl
