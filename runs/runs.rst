@@ -11,6 +11,8 @@ by the first 12 digits of its sha256.
 ===  ====================  =======  ==================  ========  =========  =====  ========  ===  ===========  ===========  ============
 run  id                    level    stage reached       WNS (ns)  TNS (ns)   hold   overflow  DRC  area (um2)   utilization  netlist
 ===  ====================  =======  ==================  ========  =========  =====  ========  ===  ===========  ===========  ============
+000  000_first_synthesis   wf_beam  synthesis           +0.03     n/a        n/a    n/a       n/a  556,065      n/a          n/a
+000  000_first_synthesis   rize_wf  synthesis           +0.49     n/a        n/a    n/a       n/a  218,046      n/a          n/a
 001  001_supply_pitch      wf_beam  detailed placement  +0.085    0          n/a    not run   n/a  1,250,496    48.5%        c63a1d525d8e
 001  001_supply_pitch      rize_wf  detailed placement  +0.778    0          n/a    9,131     n/a  272,286      21.9%        c5b5863d3187
 002  002_top_metal3        rize_wf  detailed placement  +0.637    0          n/a    5,599     n/a  272,286      21.9%        c5b5863d3187
