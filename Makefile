@@ -98,6 +98,7 @@ wf_beam-check-floorplan: $(WF_BEAM_PLACED_DEF)
 # Tool commands of the placement checks and the equivalence check
 include tools/ci.mk
 include tools/equiv.mk
+include tools/scan.mk
 
 # CONTINUOUS INTEGRATION
 # Each step runs make on its targets with its output in build/ci/STEP.log, and records
@@ -112,7 +113,7 @@ CI_KEEP = $(addprefix -o ,$(BUILD)/cells/inputs.sha256 $(BUILD)/wf_beam/synth/in
   $(BUILD)/rize_wf/synth/inputs.sha256)
 
 CI_STEPS := bench-wf_beam bench-rize_wf synth place-wf_beam placement-wf_beam equiv-wf_beam \
-  early-wf_beam early-rize_wf floorplan-wf_beam cells
+  early-wf_beam early-rize_wf floorplan-wf_beam cells scan-wf_beam reset-rize_wf
 
 CI_MAKE_bench-wf_beam := wf_beam-test
 CI_MAKE_bench-rize_wf := rize_wf-test
@@ -126,6 +127,9 @@ CI_MAKE_floorplan-wf_beam = $(CI_KEEP) wf_beam-check-floorplan
 CI_MAKE_cells = $(CI_KEEP) check-cells \
   'WF_BEAM_NETLISTS=$(BUILD)/wf_beam/synth/wf_beam.v $(WF_BEAM_PLACED_NETLIST)'
 
+CI_MAKE_scan-wf_beam = $(CI_KEEP) wf_beam-scan-shift wf_beam-scan-enable
+CI_MAKE_reset-rize_wf := rize_wf-reset-rtl
+
 CI_NEEDS_place-wf_beam := synth
 CI_NEEDS_placement-wf_beam := place-wf_beam
 CI_NEEDS_equiv-wf_beam := place-wf_beam
@@ -133,6 +137,7 @@ CI_NEEDS_early-wf_beam := place-wf_beam
 CI_NEEDS_early-rize_wf := synth
 CI_NEEDS_floorplan-wf_beam := place-wf_beam
 CI_NEEDS_cells := synth place-wf_beam
+CI_NEEDS_scan-wf_beam := place-wf_beam
 
 ci:
 	@rm -rf $(CI_DIR)

@@ -4,6 +4,10 @@
 # and the congestion estimate.
 
 set paths_report $::env(REPORTS_DIR)/3_3_place_gp_paths.rpt
+# SCAN CHAINS
+source [file join [file dirname [info script]] .. common scan_stitch.tcl]
+estimate_parasitics -placement
+
 report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 \
   -format full_clock_expanded -fields {slew capacitance fanout} -digits 3 > $paths_report
 

@@ -70,5 +70,9 @@ foreach sram [$block getInsts] {
 }
 puts "read data registers: $moved moved to the SRAM pins"
 
+# SCAN CHAINS
+# Stitched once the read data registers sit at their pins, so that the chains follow them.
+source [file join [file dirname [info script]] .. common scan_stitch.tcl]
+
 estimate_parasitics -placement
 source [file join [file dirname [info script]] .. common report_place.tcl]
