@@ -74,6 +74,7 @@ model:
 # wf_beam-place and so on) come from these includes once they exist.
 -include tools/orfs.mk
 -include tools/orfs_top.mk
+include scripts/targets.mk
 
 # PLACED PARTITION
 # make wf_beam-placed runs the partition through detailed placement and writes its DEF and
