@@ -31,6 +31,8 @@ module wf_dist
   // Beat to a partition: {commit, first_gate, first_pulse, data}
   localparam int BEAT_W = 35;
   localparam int ENTRY_W = 36;
+  // Beat on a side bus, with the low bit of the beam
+  localparam int BUS_W = 36;
 
   // INPUT REGISTER
   logic [ENTRY_W-1:0] pin_sample;
@@ -98,7 +100,8 @@ module wf_dist
   logic forward;
   logic last_sample;
   logic commit_push;
-  logic [BEAMS-1:0] slot_ready;
+  logic west_ready;
+  logic east_ready;
 
   assign {head_beam, head_first_gate, head_first_pulse, head_data} = head;
   assign line_start = head_first_gate && head_first_pulse && (head_beam == 2'd0);
@@ -110,8 +113,8 @@ module wf_dist
   assign last_sample = in_line && !line_error && (pulse == last_pulse) && (gate == 7'(GATES - 1)) && (beam == 2'd3);
 
   // A forwarded sample always goes to its own beam, since a line start is beam 0.
-  assign head_take = head_valid && !commit_pending && (!forward || slot_ready[head_beam]);
-  assign commit_push = commit_pending && (&slot_ready);
+  assign head_take = head_valid && !commit_pending && (!forward || (head_beam[1] ? east_ready : west_ready));
+  assign commit_push = commit_pending && west_ready && east_ready;
 
   // Core copy of ENS_LEN, kept as the last pulse index
   always_ff @(posedge clk or negedge rst_n) begin
@@ -195,55 +198,174 @@ module wf_dist
   end
 
   // DISTRIBUTION
-  logic [BEAMS-1:0] far_empty;
-  logic [BEAMS-1:0] near_empty;
+  // Beams 0 and 1 share the west bus and beams 2 and 3 the east bus. The stage above the near
+  // partition hands it its own beats and passes the others on to the far partition. A commit
+  // goes to both, and moves only when both stages can take it.
+  logic [BEAT_W-1:0] slot_beat;
+  logic west_valid;
+  logic east_valid;
 
-  for (genvar b = 0; b < BEAMS; b++) begin : gen_beam
-    logic slot_valid;
-    logic [BEAT_W-1:0] slot_beat;
-    logic near_valid;
-    logic near_ready;
-    logic [BEAT_W-1:0] near_beat;
-    logic [BEAT_W-1:0] far_beat;
+  assign slot_beat = commit_push ? {1'b1, 2'b00, 32'd0} : {1'b0, head_first_gate, head_first_pulse, head_data};
+  assign west_valid = commit_push || (head_take && forward && !head_beam[1]);
+  assign east_valid = commit_push || (head_take && forward && head_beam[1]);
 
-    assign slot_valid = commit_push || (head_take && forward && head_beam == 2'(b));
-    assign slot_beat = commit_push ? {1'b1, 2'b00, 32'd0} : {1'b0, head_first_gate, head_first_pulse, head_data};
+  // WEST BUS
+  logic west_centre_valid;
+  logic west_centre_ready;
+  logic [BUS_W-1:0] west_centre_beat;
+  logic west_commit;
+  logic west_to_near;
+  logic west_to_pass;
+  logic west_move;
+  logic west_near_in_ready;
+  logic west_pass_in_ready;
+  logic west_pass_valid;
+  logic west_pass_ready;
+  logic [BEAT_W-1:0] west_pass_beat;
+  logic [BEAT_W-1:0] west_near_beat;
+  logic [BEAT_W-1:0] west_far_beat;
 
-    // Stage at the input register, at the north centre
-    wf_pipe_reg #(.WIDTH(BEAT_W)) u_near (
-      .clk(clk),
-      .rst_n(rst_n),
-      .in_valid(slot_valid),
-      .in_ready(slot_ready[b]),
-      .in_data(slot_beat),
-      .out_valid(near_valid),
-      .out_ready(near_ready),
-      .out_data(near_beat)
-    );
+  // Stage at the input register, at the north centre
+  wf_pipe_reg #(.WIDTH(BUS_W)) u_west_centre (
+    .clk(clk),
+    .rst_n(rst_n),
+    .in_valid(west_valid),
+    .in_ready(west_ready),
+    .in_data({head_beam[0], slot_beat}),
+    .out_valid(west_centre_valid),
+    .out_ready(west_centre_ready),
+    .out_data(west_centre_beat)
+  );
 
-    // Stage above the partition
-    wf_pipe_reg #(.WIDTH(BEAT_W)) u_far (
-      .clk(clk),
-      .rst_n(rst_n),
-      .in_valid(near_valid),
-      .in_ready(near_ready),
-      .in_data(near_beat),
-      .out_valid(beam_valid[b]),
-      .out_ready(beam_ready[b]),
-      .out_data(far_beat)
-    );
+  assign west_commit = west_centre_beat[BEAT_W-1];
+  assign west_to_near = west_centre_beat[BEAT_W] || west_commit;
+  assign west_to_pass = !west_centre_beat[BEAT_W] || west_commit;
+  assign west_centre_ready = (!west_to_near || west_near_in_ready) && (!west_to_pass || west_pass_in_ready);
+  assign west_move = west_centre_valid && west_centre_ready;
 
-    assign {beam_commit[b], beam_first_gate[b], beam_first_pulse[b], beam_data[b]} = far_beat;
-    assign near_empty[b] = !near_valid && slot_ready[b];
-    assign far_empty[b] = !beam_valid[b] && near_ready;
-  end
+  // Stages above P1, into the partition and on toward P0
+  wf_pipe_reg #(.WIDTH(BEAT_W)) u_west_near (
+    .clk(clk),
+    .rst_n(rst_n),
+    .in_valid(west_move && west_to_near),
+    .in_ready(west_near_in_ready),
+    .in_data(west_centre_beat[BEAT_W-1:0]),
+    .out_valid(beam_valid[1]),
+    .out_ready(beam_ready[1]),
+    .out_data(west_near_beat)
+  );
+
+  wf_pipe_reg #(.WIDTH(BEAT_W)) u_west_near_pass (
+    .clk(clk),
+    .rst_n(rst_n),
+    .in_valid(west_move && west_to_pass),
+    .in_ready(west_pass_in_ready),
+    .in_data(west_centre_beat[BEAT_W-1:0]),
+    .out_valid(west_pass_valid),
+    .out_ready(west_pass_ready),
+    .out_data(west_pass_beat)
+  );
+
+  // Stage above P0
+  wf_pipe_reg #(.WIDTH(BEAT_W)) u_west_far (
+    .clk(clk),
+    .rst_n(rst_n),
+    .in_valid(west_pass_valid),
+    .in_ready(west_pass_ready),
+    .in_data(west_pass_beat),
+    .out_valid(beam_valid[0]),
+    .out_ready(beam_ready[0]),
+    .out_data(west_far_beat)
+  );
+
+  assign {beam_commit[1], beam_first_gate[1], beam_first_pulse[1], beam_data[1]} = west_near_beat;
+  assign {beam_commit[0], beam_first_gate[0], beam_first_pulse[0], beam_data[0]} = west_far_beat;
+
+  // EAST BUS
+  logic east_centre_valid;
+  logic east_centre_ready;
+  logic [BUS_W-1:0] east_centre_beat;
+  logic east_commit;
+  logic east_to_near;
+  logic east_to_pass;
+  logic east_move;
+  logic east_near_in_ready;
+  logic east_pass_in_ready;
+  logic east_pass_valid;
+  logic east_pass_ready;
+  logic [BEAT_W-1:0] east_pass_beat;
+  logic [BEAT_W-1:0] east_near_beat;
+  logic [BEAT_W-1:0] east_far_beat;
+
+  // Stage at the input register, at the north centre
+  wf_pipe_reg #(.WIDTH(BUS_W)) u_east_centre (
+    .clk(clk),
+    .rst_n(rst_n),
+    .in_valid(east_valid),
+    .in_ready(east_ready),
+    .in_data({head_beam[0], slot_beat}),
+    .out_valid(east_centre_valid),
+    .out_ready(east_centre_ready),
+    .out_data(east_centre_beat)
+  );
+
+  assign east_commit = east_centre_beat[BEAT_W-1];
+  assign east_to_near = !east_centre_beat[BEAT_W] || east_commit;
+  assign east_to_pass = east_centre_beat[BEAT_W] || east_commit;
+  assign east_centre_ready = (!east_to_near || east_near_in_ready) && (!east_to_pass || east_pass_in_ready);
+  assign east_move = east_centre_valid && east_centre_ready;
+
+  // Stages above P2, into the partition and on toward P3
+  wf_pipe_reg #(.WIDTH(BEAT_W)) u_east_near (
+    .clk(clk),
+    .rst_n(rst_n),
+    .in_valid(east_move && east_to_near),
+    .in_ready(east_near_in_ready),
+    .in_data(east_centre_beat[BEAT_W-1:0]),
+    .out_valid(beam_valid[2]),
+    .out_ready(beam_ready[2]),
+    .out_data(east_near_beat)
+  );
+
+  wf_pipe_reg #(.WIDTH(BEAT_W)) u_east_near_pass (
+    .clk(clk),
+    .rst_n(rst_n),
+    .in_valid(east_move && east_to_pass),
+    .in_ready(east_pass_in_ready),
+    .in_data(east_centre_beat[BEAT_W-1:0]),
+    .out_valid(east_pass_valid),
+    .out_ready(east_pass_ready),
+    .out_data(east_pass_beat)
+  );
+
+  // Stage above P3
+  wf_pipe_reg #(.WIDTH(BEAT_W)) u_east_far (
+    .clk(clk),
+    .rst_n(rst_n),
+    .in_valid(east_pass_valid),
+    .in_ready(east_pass_ready),
+    .in_data(east_pass_beat),
+    .out_valid(beam_valid[3]),
+    .out_ready(beam_ready[3]),
+    .out_data(east_far_beat)
+  );
+
+  assign {beam_commit[2], beam_first_gate[2], beam_first_pulse[2], beam_data[2]} = east_near_beat;
+  assign {beam_commit[3], beam_first_gate[3], beam_first_pulse[3], beam_data[3]} = east_far_beat;
 
   // IDLE STATUS
+  logic stages_empty;
+
+  // Main registers, then skid registers
+  assign stages_empty = (beam_valid == '0) && !west_centre_valid && !west_pass_valid && !east_centre_valid && !east_pass_valid
+                     && west_ready && west_near_in_ready && west_pass_in_ready && west_pass_ready
+                     && east_ready && east_near_in_ready && east_pass_in_ready && east_pass_ready;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       idle <= 1'b0;
     end else begin
-      idle <= !head_valid && !skid_valid && !in_line && !commit_pending && (&near_empty) && (&far_empty);
+      idle <= !head_valid && !skid_valid && !in_line && !commit_pending && stages_empty;
     end
   end
 
