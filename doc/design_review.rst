@@ -8,15 +8,14 @@ from a second one. Each finding below held for the plan as it then stood,
 and each fix is part of the current design.
 
 .. |workload| replace:: ``test=workload``
-.. |odd_n| replace:: ``test=odd_n``
+.. |odd_length| replace:: ``test=odd_length``
 .. |order_switch| replace:: ``test=order_switch``
 .. |stalls| replace:: ``test=stalls``
-.. |drain| replace:: ``test=drain``
+.. |registers| replace:: ``test=registers``
 .. |core_reset| replace:: ``test=core_reset``
 .. |fabric_reset| replace:: ``test=fabric_reset``
-.. |enable| replace:: ``test=enable``
-.. |errors| replace:: ``test=errors``
-.. |config| replace:: ``test=config``
+.. |enable_toggle| replace:: ``test=enable_toggle``
+.. |line_errors| replace:: ``test=line_errors``
 
 .. list-table::
    :header-rows: 1
@@ -37,7 +36,7 @@ and each fix is part of the current design.
        No AHB access waits on the core, and pending bits with a background
        transfer engine replace the held write.
      - |fabric_reset|, also with ``res_ready`` low during the drain, and
-       |enable|
+       |enable_toggle|
    * - R2
      - A CTRL write in the first cycle after ``rst_fabric_n`` rose completed
        with OKAY while a synchronizer still held the slave in reset, and the
@@ -51,10 +50,10 @@ and each fix is part of the current design.
        one single-port macro in a cycle. The slot grew to 62 or 64 cycles
        against 60.
      - high
-     - A gate's words are read once into a sample file, later passes read
-       the file, and each MAC has a separate coefficient select. The unused
-       half of the last word is masked in E.
-     - |odd_n|, N = 15 and 9 after a line at 16
+     - A gate's words are read once into a sample file, every pass reads
+       the file, and each MAC has a separate coefficient select. E sums only
+       samples below N, so the unused half of the last word does not count.
+     - |odd_length|, N = 15 and 9 after lines at 16
    * - R4
      - At N = 8, E came from later passes on multipliers still busy with the
        previous gate, so the order 0 decision was ready at cycle 18 or later
@@ -79,14 +78,16 @@ and each fix is part of the current design.
      - high
      - The autocorrelation runs on its own counter, started by the last
        reconstruction pass.
-     - |drain|, and the partition's latency assertion
+     - every bench run, since each ends its input after a line and waits
+       for all results, and the partition's latency assertion
    * - R7
      - NUM_MACS = 3 at N = 16 needs three samples a cycle from a read port
        that gives two, so a gate took about 54 cycles against 43.
      - medium
-     - After the first pass the sample file feeds the MACs, and the third MAC
-       runs ahead into order 1. The first pass stays bound by the read port.
-     - |workload|, if NUM_MACS is set to 3
+     - The MACs read the sample file, and at three MACs the reads start 8
+       cycles ahead of the first issue instead of 4, so the slot is
+       ceil(8N/3) cycles.
+     - not run, since NUM_MACS stays at 2 (runs/000)
    * - R8
      - With the sink always ready, results left in an order set by hop count
        and arbitration, and beams were told apart by side-band pins that the
@@ -94,15 +95,15 @@ and each fix is part of the current design.
      - medium
      - Results leave gate by gate and beam 0 to 3, and beat 0 carries the
        blood flag, m and R0. Line acceptance is decided once at the top.
-     - |stalls|
+     - |stalls|, seeds 1 and 2
    * - R9
      - The die is 250 + 4 x 1,440 + 3 x 40 = 6,130 um wide, so the east edge
        of P3 is the die edge and its ``scan_out`` pins could not be reached.
      - high
      - The partition's scan pins are on its south edge at the west and east
        corners, and hops and chain returns run in the south band.
-     - floorplan check script (pin sides), scan shift simulation through all
-       five chains
+     - floorplan check (pin sides), scan shift simulation through all
+       chains
    * - R10
      - With the top tree balanced at the partition clock pins, partition
        registers clocked 1.2 to 1.4 ns late at the slow corner. Hold on about
@@ -113,7 +114,8 @@ and each fix is part of the current design.
        the partition's insertion delay for each corner. The skew left over is
        budgeted in the specification.
      - flat timing script after the top's clock tree, and the top's
-       hold-buffer share after repair. The script is not yet written.
+       hold-buffer share after repair. Neither has run, since the top has
+       not yet been through its clock tree.
    * - C1
      - No partition port carried the commit or drop decision. With beam 3 in
        place of beam 2 in the last gate, the beams could hold different lines
@@ -121,14 +123,14 @@ and each fix is part of the current design.
      - high
      - A commit beat on the partition input link (``in_commit``). A partition
        processes only a committed line.
-     - |errors|, beam 3 in place of beam 2 in gate 127
+     - |line_errors|, beam 3 in place of beam 2 in gate 127
    * - C2
      - ENABLE could overtake pending configuration, and after a fabric reset
        under steady traffic the core could run on old settings indefinitely.
      - high
      - The ENABLE level sent to the core stays 0 while a register is pending
        or a transfer is in flight.
-     - |fabric_reset|, |config|, |enable|
+     - |fabric_reset|, |registers|, |enable_toggle|
    * - C3
      - After a core reset alone, the receiver could not tell which gate and
        beam a result belonged to.
@@ -143,9 +145,48 @@ and each fix is part of the current design.
      - A capture flop set asynchronously by the source reset is followed by
        two destination-clock flops that the source reset does not touch.
        Only their output is used.
-     - sign-off crossing check, |core_reset|, |fabric_reset|
+     - sign-off crossing check, four-state reset check, |core_reset|,
+       |fabric_reset|
 
-The bench runs are selected by the plusarg shown.
+Three later changes to the architecture came from layout runs and from the
+register block's own design. They are kept in the same form below, and they
+have not had a review reading of their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 32 23
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - Top at global placement (runs/004). The north band above P1
+       overflowed by up to 6 tracks, with one distribution stage per
+       partition in a single chain and 155 nets across the band.
+     - high
+     - One bus in each direction from the input register, beams 0 and 1 to
+       the west and 2 and 3 to the east, and the merge chains mirrored in
+       the south band.
+     - |stalls|, |line_errors|, and the next top placement, not yet run
+   * - L2
+     - ``rst_core_n`` on the west edge. Its raw level had about 5.9 mm to go
+       to ``u_beam3`` and missed the top's 4.0 ns share of the path.
+     - high
+     - The pin stands at the north centre beside ``clk_core``.
+     - sign-off timing of the top, and |core_reset|
+   * - L3
+     - A zero-wait write of ENS_LEN. The range check needs ``ahb_hwdata``,
+       which arrives in the data phase, too late for an ERROR that starts
+       in the first data-phase cycle.
+     - medium
+     - An ENS_LEN write takes one wait state, then OKAY or the two-cycle
+       ERROR.
+     - |registers|
+
+The bench runs are selected by the plusargs shown, as listed for the top's
+sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -154,26 +195,50 @@ The bench runs are selected by the plusarg shown.
    * - Run
      - Content
    * - |workload|
-     - several lines of all four beams at N = 16 and MAX_ORDER = 3, source
+     - three lines of all four beams at N = 16 and MAX_ORDER = 3, source
        always valid and sink always ready, measuring samples a cycle
-   * - |odd_n|
-     - N = 15 and then N = 9 after a line at N = 16
+   * - |odd_length|
+     - two lines each at N = 16, 15 and 9
    * - |order_switch|
-     - N = 8 and 10 with m alternating between 0 and 4, then MAX_ORDER = 0
-   * - |stalls|
-     - random ``res_ready`` stalls and ``bf_valid`` gaps
-   * - |drain|
-     - one line and then no more input
+     - two lines each at N = 8 and 10 with m alternating between 4 and 0 by
+       gate, then two at N = 8 with MAX_ORDER = 0
+   * - |stalls| with ``+seed=1`` and ``+seed=2``
+     - three lines at N = 8 with random ``res_ready`` phases, from full rate
+       to a full stall, and ``bf_valid`` gaps
+   * - |registers|
+     - reset values, refused accesses, ENS_LEN range, field widths,
+       pipelined write and read, configuration writes while enabled and
+       while the core is busy, then a line at N = 11 with extreme values
    * - |core_reset|
-     - core reset alone mid-traffic, with AHB accesses during it and in the
-       first cycle after it
+     - core reset mid-line, AHB accesses during it and in the first cycle
+       after it, and the receiver realigning on ``res_first``
    * - |fabric_reset|
-     - fabric reset alone mid-line, with AHB accesses in the first cycle after
-       it
-   * - |enable|
-     - ENABLE cleared and set mid-line
-   * - |errors|
-     - marker and beam-order errors and the recovery at the next line start
-   * - |config|
-     - refused configuration writes, ENS_LEN range, unmapped addresses, read
-       wait states and ENABLE held while pending
+     - fabric reset mid-line with CTRL written in the first cycle after it
+       and read back, then a second one with ``res_ready`` held low during
+       the drain
+   * - |enable_toggle|
+     - ENABLE cleared and set again mid-line at N = 10
+   * - |line_errors|
+     - a marker error mid-line, beam 3 in place of beam 2 in the last gate,
+       stray samples outside a line, and a line cut short by a new line
+       start
+
+The flow runs that cover findings are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Run
+     - Content
+   * - scan shift simulation (``make scan-shift``)
+     - a pattern shifted through every chain of the partition and the top
+   * - floorplan check (``make wf_beam-check-floorplan``)
+     - the placed partition held to its utilization, SRAM column and
+       orientations, pin channels and keep-outs, pin sides, supply stripes,
+       routing layers and scan flops
+   * - flat timing (``make flat-timing``)
+     - setup and hold across the hierarchy in both modes at the slow and fast
+       corners. It is built and has not yet run on a routed design.
+   * - four-state reset check (``make reset-check``)
+     - no control output is unknown after reset, in the RTL and the netlists

@@ -43,7 +43,7 @@ Top-level ports
      - in
      - 1
      - async
-     - west
+     - north
      - core reset, asserted asynchronously, synchronized inside
    * - ``rst_fabric_n``
      - in
@@ -214,7 +214,9 @@ Handshake
 A sample is accepted on a rising edge of clk_core at which ``bf_valid`` and
 ``bf_ready`` are both 1. ``bf_ready`` is registered and does not depend on
 ``bf_valid`` in the same cycle. Each accepted sample is handled by the rules
-below, including one accepted just before ``bf_ready`` falls.
+below, including one accepted just before ``bf_ready`` falls. When the core's
+ENABLE falls, the samples that have been accepted but not yet checked against
+the line position are discarded with the line in progress.
 
 Sample order and line acceptance
 --------------------------------
@@ -236,11 +238,11 @@ value of ENS_LEN in the core.
 * A sample with an error sets its ERROR bits and drops the line. The block
   then waits for the next line start. If the offending sample is itself a line
   start, it begins a new line at once.
-* A line is complete when the sample at (N-1, 127, 3) has been accepted
+* A line is complete when the sample at (N-1, 127, 3) has passed the check
   without error. Only complete lines are processed, in all four beams alike.
 
-In steady state, with NUM_MACS = 2, the block accepts one sample a cycle.
-``bf_ready`` falls for a few cycles at the start of a line and when results
+In steady state, with NUM_MACS = 2, the block accepts one sample a cycle, less
+one cycle for the commit of each line. ``bf_ready`` also falls when results
 back up because the receiver holds ``res_ready`` low.
 
 
@@ -307,7 +309,10 @@ The configuration write check uses STATUS as it is during the write's
 address phase. For CTRL.ENABLE it uses the value being written when a CTRL
 write has its data phase in that same cycle, and the register otherwise. The
 ENS_LEN range depends on the write data, which arrives in the data phase, so
-an ENS_LEN write always has one wait state before its response.
+an ENS_LEN write that passes the address-phase checks takes one wait state. A
+legal value then ends with OKAY, and an illegal one with the two-cycle ERROR
+after the wait state. Every other accepted write has no wait state, and every
+read of a mapped register has one.
 
 Each row below lists the data-phase cycles as (``ahb_hreadyout``,
 ``ahb_hresp``).
@@ -325,7 +330,8 @@ Each row below lists the data-phase cycles as (``ahb_hreadyout``,
    * - write of ENS_LEN, not refused in its address phase
      - (0, 0), then (1, 0) if the value is 8 to 16, or (0, 1), (1, 1)
        otherwise
-     - register takes the value at the end of the last cycle if OKAY
+     - register takes ``ahb_hwdata`` at the end of the wait state if the
+       value is 8 to 16
    * - read of a mapped register
      - (0, 0), then (1, 0) with ``ahb_hrdata`` valid
      - none
@@ -415,13 +421,14 @@ are the configuration registers, each with a pending bit.
      - Meaning
    * - PENDING
      - 1
-     - a configuration register is pending or a transfer is in flight
+     - a configuration register is pending or a transfer is in progress
    * - IDLE
      - 0
      - the core is idle, synchronized into clk_fabric. The core is idle when
-       no line is in progress or complete and unsent, and no result waits in
-       the core or at ``res_*``. Its value is not specified while CORE_RESET
-       is 1.
+       no line is in progress or complete and unsent, no sample or result is
+       held in the core, and ``res_valid`` is 0, and it must have been idle
+       for 31 consecutive core cycles. Its value is not specified while
+       CORE_RESET is 1.
    * - CORE_RESET
      - 1
      - the core-reset level in clk_fabric
@@ -430,11 +437,17 @@ are the configuration registers, each with a pending bit.
      - the ENABLE level sent to the core, which is CTRL.ENABLE while nothing
        is pending and CORE_RESET is 0, and 0 otherwise
 
-IDLE and CORE_RESET read their reset values after a fabric reset until their
-synchronizers have filled (see Response times).
+Error events
+------------
 
-ERROR bits are sticky. A bit is set by each error event of its kind and is
-cleared by writing 1 to it. Writing 0 has no effect.
+ERROR bits are sticky. A bit is set by an error event of its kind and is
+cleared by writing 1 to it. Writing 0 has no effect. The core passes each kind
+of event to clk_fabric as a toggle that changes at most once every 8 core
+cycles, so events of one kind within 8 core cycles count as one. That is
+enough, since the bit is sticky. Events are ignored while CORE_RESET is 1 and
+in the fabric cycle after it falls, and for the first 7 fabric cycles after a
+fabric reset. An event in the same cycle as a write of 1 to its bit leaves the
+bit set.
 
 
 Configuration transfer
@@ -444,12 +457,12 @@ A write to a configuration register sets its pending bit, so a STATUS read
 right after it returns PENDING = 1. The transfer engine sends pending
 registers to the core one at a time, lowest configuration index first, while
 STATUS.IDLE is 1 and STATUS.CORE_RESET is 0. After a register is sent, the
-core and all four partitions hold its value. PENDING falls when the last
-transfer has been acknowledged.
+core and all four partitions hold its value. PENDING falls when no bit is
+pending and the handshake of the last transfer is over, that is when the
+acknowledge has fallen again.
 
-A full reload of all 70 registers takes about 10 us, an estimate from the
-handshake of a few clock cycles of each domain per register. Software waits
-for PENDING = 0 rather than for a fixed time.
+The transfer times are given under Response times. Software waits for
+PENDING = 0 rather than for a fixed time.
 
 RUN rises when CTRL.ENABLE is 1, PENDING is 0 and CORE_RESET is 0, with no
 further write. While RUN is 0 the core acts as if ENABLE were 0, so the core
@@ -468,7 +481,9 @@ lines and results not yet taken are lost.
 
 The register interface keeps working. STATUS shows CORE_RESET = 1 and
 RUN = 0, and configuration writes are refused. CTRL and ERROR writes and all
-reads are served as usual. A transfer in flight is abandoned.
+reads are served as usual. A transfer in progress is abandoned. The engine
+drops its request, waits for the acknowledge to fall, and leaves that
+register to the reload.
 
 When CORE_RESET falls after the release, all pending bits are set and the
 engine reloads the whole configuration from the fabric registers. ``bf_ready``
@@ -482,7 +497,9 @@ Fabric reset alone
 While ``rst_fabric_n`` is low, the slave drives ``ahb_hreadyout`` = 1 and
 ``ahb_hresp`` = 0 and ignores the bus. It leaves reset on the edge at which
 ``rst_fabric_n`` is seen high, and a transfer whose address phase is the first
-cycle after the release is served normally.
+cycle after the release is served by the usual rules. A configuration write in
+the first 2 cycles is refused, because IDLE and CORE_RESET read their reset
+values until their synchronizers have filled.
 
 All registers take their reset values, all pending bits are set, and ERROR
 is cleared. The core sees the fabric reset as ENABLE cleared. ``bf_ready``
@@ -496,9 +513,10 @@ the configuration and sets CTRL.ENABLE.
 ENABLE
 ------
 
-When CTRL.ENABLE is written 0, RUN falls and ``bf_ready`` falls soon after. A
-line in progress is dropped without an error, and each complete line is
-processed and sent. IDLE rises once the last result has been taken.
+When CTRL.ENABLE is written 0, RUN falls and ``bf_ready`` falls soon after
+(see Response times). A line in progress is dropped without an error, and each
+complete line is processed and sent. IDLE rises once the last result has been
+taken.
 
 When CTRL.ENABLE is written 1, RUN rises as described above and ``bf_ready``
 rises. Samples are then accepted and discarded until the next line start.
@@ -506,44 +524,74 @@ rises. Samples are then accepted and discarded until the next line start.
 Response times
 --------------
 
-The design must meet these bounds. Times run from the named event to the
-edge at which the effect is visible at the port, or to the start of the
-address phase of a STATUS or ERROR read that shows it.
+These are the times of the design. Edges are counted from the event. Where
+a synchronizer flop can go metastable, the time can be one edge later, as
+given in parentheses. A STATUS or ERROR change is seen by a read whose data
+phase starts after the edge named.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 35 25
+   :widths: 32 34 34
 
    * - Event
      - Effect
-     - Bound
+     - Time
    * - ``rst_core_n`` falls
      - ``bf_ready`` = 0, ``res_valid`` = 0
-     - at once
+     - at once, without a clock
    * - ``rst_core_n`` falls
-     - CORE_RESET = 1, RUN = 0
-     - 80 ns
+     - CORE_RESET = 1
+     - 2nd clk_fabric edge (3rd)
+   * - ``rst_core_n`` falls
+     - RUN = 0
+     - 3rd clk_fabric edge (4th)
    * - ``rst_core_n`` rises
-     - CORE_RESET = 0, PENDING = 1
-     - 100 ns
+     - core logic leaves reset
+     - 2nd clk_core edge
+   * - ``rst_core_n`` rises
+     - CORE_RESET = 0
+     - 3rd clk_fabric edge (4th)
+   * - CORE_RESET falls
+     - all pending bits set, reload may start
+     - next clk_fabric edge
+   * - ``rst_core_n`` rises, no input
+     - IDLE = 1
+     - about 340 to 360 ns
    * - ``rst_fabric_n`` falls
      - ``bf_ready`` = 0
-     - 8 clk_core cycles
+     - 3rd clk_core edge (4th within the capture flop's recovery time)
    * - ``rst_fabric_n`` rises
      - CORE_RESET and IDLE show the core
-     - 80 ns
-   * - end of the data phase of a CTRL write of ENABLE = 0
+     - 2nd clk_fabric edge, reading 1 and 0 before it
+   * - CTRL write of ENABLE = 0
      - RUN = 0
-     - 40 ns
-   * - end of the data phase of a CTRL write of ENABLE = 0
+     - the clk_fabric edge that ends the data phase
+   * - RUN falls
      - ``bf_ready`` = 0
-     - 80 ns
+     - 3rd clk_core edge (4th)
    * - RUN rises
      - ``bf_ready`` = 1, if no other cause holds it low
-     - 80 ns
-   * - sample with an error accepted
+     - 3rd clk_core edge (4th)
+   * - core idle, after the last result is taken
+     - IDLE = 1
+     - 31 consecutive idle clk_core cycles, the status chain and 2
+       clk_fabric edges (3)
+   * - error sample taken from the input register
+     - its error toggle changes
+     - that clk_core edge, or up to 7 cycles later while the previous toggle
+       change is less than 8 cycles old
+   * - error toggle changes
      - ERROR bit = 1
-     - 150 ns
+     - 4th clk_fabric edge (5th)
+   * - transfer of one register starts
+     - core and partitions hold the value, next transfer may start
+     - about 10 clk_fabric cycles
+   * - reload of all 70 registers starts
+     - PENDING = 0
+     - 14.0 to 14.4 us
+
+The testbench checks the fabric-reset case against a bound of 8 clk_core
+cycles from ``rst_fabric_n`` falling to ``bf_ready`` = 0.
 
 
 Outcomes where requests meet
@@ -587,8 +635,10 @@ follows.
    * - A write of 1 to an ERROR bit meets a new event of that kind in the
        same cycle.
      - The event wins and the bit stays set.
-   * - Events of one error kind follow each other closely.
-     - The bit is set. None is lost, though several may set it once.
+   * - Events of one error kind follow each other within 8 core cycles.
+     - The bit is set once. No event is lost from the sticky bit.
+   * - An error event meets a reset of either domain.
+     - It is ignored, within the times given under Error events.
    * - A read follows a write to the same register directly.
      - The read returns the written value.
    * - A STATUS or ERROR bit changes in the cycle a read samples it.
@@ -676,8 +726,9 @@ input ports go into flops and all outputs come from flops.
      - out
      - 1
      - north
-     - no committed line waiting or in process, nothing in flight, output
-       empty
+     - no committed line waiting or in process, no beat in the input
+       registers, nothing in flight, output empty. A line that is only partly
+       received does not hold it at 0.
    * - ``out_valid``
      - out
      - 1
@@ -728,8 +779,10 @@ The input link carries the samples of one beam in arrival order and, after
 the last sample of a complete line, one commit beat. A sample with
 ``in_first_gate`` and ``in_first_pulse`` both 1 restarts the fill at pulse 0,
 gate 0, so the samples of a dropped line are overwritten. ``in_ready`` is 0
-during reset and from a commit until the halves have swapped. The top never
-sends more than 128N samples before a commit or a restart.
+during reset. It falls one cycle after a commit has been taken, so one more
+beat can still be taken. That beat waits in a skid register until the halves
+have swapped, and ``in_ready`` rises again once it has been written. The top
+never sends more than 128N samples before a commit or a restart.
 
 The partition gives the results of each committed line gate by gate, three
 beats a gate. Configuration writes arrive only while all partitions report

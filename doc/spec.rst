@@ -17,9 +17,9 @@ autocorrelated at lags zero and one. A gate whose amplitude or residual power
 is below its programmed threshold is flagged as blood and its results are sent
 as zero.
 
-The ports, registers and link protocols are specified in the Rize-WF
-interface. This document covers the architecture, the arithmetic, and the
-physical and timing plan.
+The ports, registers, link protocols and response times are specified in the
+Rize-WF interface. This document covers the architecture, the arithmetic, and
+the physical and timing plan.
 
 
 Structure
@@ -27,10 +27,10 @@ Structure
 
 The design has two levels. The partition ``wf_beam`` holds everything that
 belongs to one beam. It is hardened once and placed four times, as ``u_beam0``
-to ``u_beam3`` from west to east. The top ``rize_wf`` holds the AHB-Lite
-register block, the beam distribution, the configuration broadcast and the
-result merge. The top has no SRAMs, and its FIFOs and skid registers are
-flip-flops.
+to ``u_beam3`` from west to east (P0 to P3 below). The top ``rize_wf`` holds
+the AHB-Lite register block, the beam distribution, the configuration
+broadcast and the result merge. The top has no SRAMs, and its FIFOs and skid
+registers are flip-flops.
 
 .. list-table::
    :header-rows: 1
@@ -41,46 +41,48 @@ flip-flops.
      - Contents
    * - partition
      - ``wf_beam``
-     - partition top and port registers
+     - partition top, port registers, output beats, latency check
    * - partition
      - ``wf_ens_buf``
-     - write addressing (corner turn), ping-pong control, four SRAMs, read
-       data registers
+     - write addressing (corner turn), input skid register, ping-pong
+       control, four SRAMs, read data registers
    * - partition
      - ``wf_gate_seq``
-     - slot sequencer, buffer read addressing, pass control
+     - gate admission, slot counter, buffer read addressing, MAC issue lanes
    * - partition
      - ``wf_proj``
-     - sample file, projection MACs, coefficient selects, energy squarers
+     - sample file, projection MACs, coefficient selects, energy squarers,
+       projection table
    * - partition
      - ``wf_order_sel``
-     - order energies, ratio compare, order count m
+     - RATIO times E, order energies, order decisions and count m
    * - partition
      - ``wf_recon``
      - residual file and reconstruction passes
    * - partition
      - ``wf_autocorr``
-     - R0 and R1, blood flag, scaling and saturation, result register
+     - R0 and R1, order-energy squares, blood flag, scaling and saturation,
+       hold stage and result register
    * - partition
      - ``wf_cfg_regs``
      - partition copy of the configuration and the 64-entry basis table
    * - top
      - ``rize_wf``
-     - top, port registers, partition instances
+     - top, core reset synchronizer, partition instances
    * - top
      - ``wf_ahb_regs``
      - AHB-Lite slave and register file (clk_fabric)
    * - top
      - ``wf_cfg_xfer``
-     - pending bits, transfer engine, reset levels across domains, broadcast
-       source
+     - pending bits, transfer engine, reset levels across domains, error
+       event crossing, status return, broadcast pipeline
    * - top
      - ``wf_dist``
-     - input register, marker and beam-order check, line acceptance, beam
-       demultiplexer, distribution pipeline
+     - input register, marker and beam-order check, line acceptance, core
+       copy of ENS_LEN, error toggles, west and east distribution buses
    * - top
      - ``wf_merge``
-     - merge chain in fixed beam order, output register
+     - west and east merge chains, fixed beam order, output register
    * - common
      - ``wf_pipe_reg``, ``wf_sync2``, ``wf_rst_sync``, ``wf_rst_level``,
        ``wf_clk_gate``, ``wf_sram_512x64``
@@ -101,15 +103,71 @@ Samples arrive in pulse order. For each pulse the beamformer sends gates 0 to
 127, and each gate carries beams 0 to 3 back to back. A line is N pulses of
 128 gates of four beams, that is 512N samples.
 
-The distribution checks the markers and the beam order of each sample
-against the position it expects, and forwards the samples of beam b to
-partition b. When the last sample of a line has been checked, each partition
-gets a commit beat on its input link. A partition processes a line only after
-its commit. A line with a marker or beam-order error gets no commit in any
+The input register at the north centre takes the sample at the pin. The line
+check behind it compares the markers and the beam order of each sample with
+the position it expects and forwards the samples of beam b toward partition b.
+When the last sample of a line has passed the check, every partition gets a
+commit beat on its input link, and a partition processes a line only after its
+commit. A line with a marker or beam-order error gets no commit in any
 partition and is overwritten by the next one, so the four partitions always
-hold the same lines and the merge never waits on a beam that dropped one.
-The acceptance rules as seen at the ports are given in the Rize-WF interface,
+hold the same lines and the merge never waits on a beam that dropped one. The
+acceptance rules as seen at the ports are given in the Rize-WF interface,
 Beamformer input.
+
+The commit beat leaves the line check on both distribution buses in the same
+cycle and holds the check for that cycle, so each line costs the input link
+one cycle.
+
+Distribution and merge
+----------------------
+
+The north band carries one bus in each direction from the input register. The
+west bus takes beams 0 and 1 and the east bus beams 2 and 3, each beat with
+the low bit of its beam number. The stage above the near partition (P1 or P2)
+keeps its own beats and passes the others on to the stage above the far
+partition (P0 or P3). A commit goes to both partitions of a bus and moves only
+when both stages can take it. All stages are ``wf_pipe_reg`` skid registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Stage in ``u_dist``
+     - Place
+     - Feeds
+   * - ``u_west_centre``, ``u_east_centre``
+     - north centre
+     - the near stages of their bus
+   * - ``u_west_near``, ``u_east_near``
+     - above P1, P2
+     - P1, P2
+   * - ``u_west_near_pass``, ``u_east_near_pass``
+     - above P1, P2
+     - the far stage
+   * - ``u_west_far``, ``u_east_far``
+     - above P0, P3
+     - P0, P3
+
+Without back-pressure, a sample accepted at the pin on edge e is at the input
+port of P1 and P2 after edge e+2 and in their port registers after edge e+3.
+It reaches P0 and P3 one edge later.
+
+The merge in the south band is the mirror image. ``u_west_far`` below P0 and
+``u_west_near`` below P1 take the partitions' beats, and the join stage
+``u_west_near_join`` below P1 passes one whole result from beam 0 and then one
+from beam 1. ``u_west_centre`` carries them to the south centre. The east
+chain (``u_east_far`` below P3, ``u_east_near`` and ``u_east_near_join`` below
+P2, ``u_east_centre``) does the same for beams 2 and 3. The output register
+``u_output`` then takes two results from the west chain and two from the east
+chain in turn, which gives the order beam 0 to 3 within each gate. Only beam
+0 carries its first flag to ``res_first``.
+
+The plan had one stage above and below each partition in a single chain
+along each band. At global placement of the top (runs/004) the north band
+above P1 overflowed, with the stages of beams 0 and 1 and their multiplexers
+among the nets of the worst gcells. One bus per direction takes about 35 nets
+off every cut west of the input register. The runs record no top placement
+since this change yet.
 
 Ensemble buffer
 ---------------
@@ -126,134 +184,162 @@ macro 2h for gates 0 to 63 and macro 2h+1 for gates 64 to 127, and the address
 inside a macro is ``{g[5:0], w[2:0]}``. The fill half and the process half are
 different macros, so a read and a write can share a cycle but not a macro.
 
-A read address is registered on edge k and the macro takes it on edge k+1.
-DOUT follows about 6.5 ns later and goes into the read data register on edge
-k+2.
-
 A line start resets the fill pointer to pulse 0, gate 0, and samples are
 written in arrival order. The commit marks the fill half complete. The halves
-swap once the processing side has read all gates of the previous line, and
-the partition holds ``in_ready`` low from the commit to the swap. The last
-gate of a line is held in the sample file, so the swap does not wait for its
-processing.
+swap once the processing side has read every gate of the previous line. The
+last gate of a line is held in the sample file, so the swap does not wait for
+its processing.
+
+``in_ready`` is registered, so it falls one cycle after the commit beat has
+been taken. The one beat that the partition can still accept in that cycle
+waits in a skid register in front of the fill logic until the swap, and
+``in_ready`` stays low until the skid register is empty again.
 
 Slot schedule
 -------------
 
 With NUM_MACS = 2 a partition processes one gate in a fixed slot of 4N
-cycles (64 at N = 16). A MAC is a complex-by-real multiply-accumulate, two
-18x16 multipliers and two 36-bit accumulators, whose accumulate is a
-one-cycle loop.
+cycles, that is 64, 60, 36 and 32 cycles at N = 16, 15, 9 and 8. A MAC is a
+complex-by-real multiply-accumulate, two 18x16 multipliers and two 36-bit
+accumulators, whose accumulate is a one-cycle loop.
 
-* The gate's ceil(N/2) words are read once at the start of the slot. They go
-  straight into the MACs and into a sample register file of 16 complex
-  samples. Later passes read the file, so samples pair freely across a pass
-  boundary. At odd N the pair at the end of pass 0 is the last sample from the
-  macro and sample 0 from the file. Each MAC has its own coefficient select.
-* Projection issues the 4N (order, sample) products of orders 0 to 3 two a
-  cycle, order by order. p_k is the sum of the two accumulators. All four
-  passes run whatever MAX_ORDER is, so the schedule does not depend on it.
+* The sequencer admits a gate when the previous slot has run out and fewer
+  than two gates are outstanding. A gate is outstanding from its admission
+  until its last result beat has left the result register. A finished gate
+  can wait only in the autocorrelation hold stage or the result register, so
+  ``out_ready`` back-pressure stalls the partition only at slot boundaries,
+  and an admitted gate always runs to the end.
+* The gate's ceil(N/2) words are read once, starting 4 cycles before the
+  first MAC issue (8 cycles at three MACs). They go into a sample register
+  file of 16 complex samples, and every pass reads the file, so samples pair
+  freely across a pass boundary. Each MAC has its own coefficient select,
+  registered ahead of the multiplier.
+* Projection issues the 4N (order, sample) products of orders 0 to 3, two a
+  cycle, order by order. p_k is the sum of the two accumulators, rounded and
+  saturated into the projection table. All four passes run whatever
+  MAX_ORDER is, so the schedule does not depend on it.
 * The ensemble energy E has a separate pair of squarers on the sample file,
-  one sample a cycle. Unused halves of the last word are masked at odd N.
-* The order energies and the ratio compare use the autocorrelation
-  multipliers once the previous gate has finished with them.
-* Reconstruction loads the residual file from the sample file at cycle 2N.
-  Pass k subtracts p_k times the basis of order k, two samples a cycle, and
-  the write is suppressed unless k < m. The slot has no bubble.
+  one sample a cycle, starting when word 0 arrives. Samples at or beyond N
+  are never read, so the stale half of the last word at odd N does not count.
+* RATIO x E is formed in four radix-16 steps, most significant digit first,
+  and is ready 5 cycles after E.
+* Each order energy q_k borrows the lag-zero squarers of the
+  autocorrelation for one cycle, and the autocorrelation stream of the
+  previous gate pauses for that cycle.
+* Orders are decided one at a time from order 0, each once its q_k and
+  RATIO x E are ready.
+* Reconstruction loads the residual file from the sample file and then runs
+  four passes. Pass k subtracts p_k times the basis of order k, two samples a
+  cycle, and writes back only if k < m. The slot has no bubble.
 * The autocorrelation streams R0 and R1 from the residual file at one sample
-  a cycle on its own counter, started by the last reconstruction pass. It
-  overlaps the next gate's projection, and the last gate of a line finishes
-  without a following slot.
+  a cycle on its own counter, which starts with the first residual write of
+  the last pass. It overlaps the next gate's projection, and the last gate of
+  a line finishes without a following slot.
 
-The schedule at N = 16, counted from the gate's first buffer read, is shown
-below. The cycle numbers are approximate, and the partition asserts only the
-two bounds that follow the table.
+The schedule below counts clk_core edges from edge k, at which the first read
+address of the gate is in the macro input register. It is exact for two MACs
+with no back-pressure.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 20 30
 
    * - Event
-     - Cycle
+     - Edge at N = 16
      - In terms of N
-   * - first read address registered
-     - 0
-     - 0
+   * - first read address in the macro input register
+     - k
+     - k
    * - first word in the read data register
-     - 2
-     - 2
-   * - autocorrelation multipliers free for the order energies
-     - 18
-     - N + 2
+     - k + 2
+     - k + 2
+   * - word 0 in the sample file
+     - k + 3
+     - k + 3
+   * - first MAC operands
+     - k + 4
+     - k + 4
+   * - q_0 ready
+     - k + 18
+     - k + N/2 + 10
    * - E ready
-     - 20
-     - N + 4
-   * - order 0 decision ready
-     - 24
-     - N + 8
-   * - first residual write of pass k
-     - 35 + 8k
-     - 2N + kN/2 + 3
-   * - autocorrelation starts (last reconstruction pass)
-     - about 59
-     - about 3.5N + 3
+     - k + 21
+     - k + N + 5
+   * - RATIO x E ready
+     - k + 26
+     - k + N + 10
+   * - order 0 decided
+     - k + 27
+     - k + N + 11
+   * - first residual write of pass j
+     - k + 39 + 8j
+     - k + 2N + 7 + jN/2
+   * - autocorrelation stream starts
+     - k + 63
+     - k + 3.5N + 7
    * - result register written
-     - about 85
+     - k + 85
      -
 
-The decision for order k must be valid at the first residual write of pass
-k, and the partition checks this with an assertion. For order 0 the margin is
-about N - 5 cycles, 3 cycles at N = 8.
+The decision for order j must be in place on the edge before the first
+residual write of pass j, and the partition checks this with an assertion.
+For order 0 the margin is N - 5 cycles, 3 cycles at N = 8.
 
 The latency from a gate's first buffer read to its result register must be at
-most 90 cycles at N = 16 and NUM_MACS = 2, against about 85 by the schedule
-above. Shorter ensembles have shorter latency, so the partition asserts the
-90-cycle bound for all N.
+most 90 cycles at N = 16, MAX_ORDER = 3 and NUM_MACS = 2. It is 85 cycles,
+one of which is the pause for the next gate's q_0. The partition asserts
+the bound for every gate whose result did not wait for the output. Counted the
+same way, the latency is 140 cycles at one MAC and 71 at three.
 
 Throughput
 ----------
 
 At one sample a cycle on the input link a line fills in 512N cycles, and its
 processing takes 128 slots of 4N cycles, also 512N. The input link therefore
-sustains one sample a cycle for N from 8 to 16. The only loss is a few
-cycles at the start of each line. The workload run counts accepted samples
-over the cycles from the first to the last accepted sample, and must measure
-at least 0.995 samples a cycle. At N = 8 (4,096 cycles a line) this allows 20
-lost cycles per line.
+sustains one sample a cycle for N from 8 to 16, less the commit cycle of each
+line. The bench run ``test=workload`` (three lines at N = 16)
+accepted 24,576 samples in 24,578 cycles, 0.9999 samples a cycle, against the
+goal of at least 0.995. ``test=odd_length`` and ``test=order_switch`` measured
+0.9999 at N = 16, 15, 10, 9 and 8.
 
-When results cannot leave a partition (``out_ready`` low), the slot sequencer
-stalls before a result would be lost. The fill side then stops at the next
-commit, and the input link slows through ``in_ready`` and ``bf_ready``.
+When results cannot leave a partition (``out_ready`` low), the sequencer stops
+admitting gates. The fill side then stops at the next commit, and the input
+link slows through ``in_ready`` and ``bf_ready``.
 
 NUM_MACS
 --------
 
 NUM_MACS is the number of projection MACs per partition and the parameter
 that moves the size most. It is declared once in ``wf_pkg`` and never
-overridden at an instance. It is planned at 2. After the first synthesis it
-may be set to 1 or 3, whichever comes nearest 18,000 cells per partition.
-The figures of that synthesis are recorded in runs/.
+overridden at an instance. The slot is 8N cycles at one MAC, 4N at two and
+ceil(8N/3) at three. With three MACs the first pass is bound by the read port,
+which returns two samples a cycle, so the reads start 8 cycles before the
+first issue instead of 4.
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 35 50
+   :widths: 15 20 25 40
 
    * - NUM_MACS
+     - Cells (runs/000)
      - Slot at N = 16
      - Input rate (samples a cycle)
    * - 1
-     - 128 cycles (8N)
+     - 28,600
+     - 128 cycles
      - 0.5
    * - 2
-     - 64 cycles (4N)
+     - 38,100
+     - 64 cycles
      - 1
    * - 3
-     - about 43 cycles
+     - 47,400
+     - 43 cycles
      - 1, set by the input link
 
-With three MACs the first pass is bound by the read port, which returns two
-samples a cycle. The third MAC then runs ahead into order 1 from the sample
-file. The 90-cycle latency bound is stated for two MACs only.
+NUM_MACS stays at 2. One MAC comes nearer the estimate of 18,000 cells per
+partition, but it halves the input rate, below the goal of 0.995 samples a
+cycle.
 
 
 Arithmetic
@@ -356,27 +442,28 @@ and the distribution respects each partition's ``in_ready``.
 ``rst_fabric_n`` is the AHB HRESETn. The system releases it synchronously to
 clk_fabric, so it resets the fabric flops directly and is timed against
 clk_fabric. The AHB slave leaves reset on the same edge as the master, and a
-transfer in the first cycle after the release is served normally.
+transfer in the first cycle after the release is served by the usual rules.
 
-Each reset also reaches the other domain as a level. A capture flop on the
-destination clock is set asynchronously by the source reset, and two
-destination-clock flops follow it. Those two flops are reset only by the
-destination's reset, and only their output is used. The level asserts within
-three destination edges, and all flops that read it see the same value in the
-same cycle.
+Each reset also reaches the other domain as a level (``wf_rst_level``). A
+capture flop on the destination clock is set asynchronously by the source
+reset, and two destination-clock flops follow it. Those two flops are reset
+only by the destination's reset, and only their output is used, so every flop
+that reads the level sees it change in the same cycle. The level is 1 from
+the second destination edge after the source reset asserts and 0 from the
+third edge after it releases, one edge later when the capture flop is within
+its recovery time. The resulting times at the ports are listed in the Rize-WF
+interface, Response times.
 
 * Core reset alone. The partitions, the distribution, the merge and the core
   copies of the configuration are reset, and work in flight is lost. While
-  the core-reset level is 1 in clk_fabric, the transfer engine holds, and an
-  engine in the middle of a transfer abandons it. When the level falls, all
-  pending bits are set, which reloads the whole configuration. The ENABLE level
-  sent to the core stays 0 until the reload is done, and input restarts at
-  the next line start.
+  the core-reset level is 1 in clk_fabric, the transfer engine holds. When
+  the level falls, all pending bits are set, which reloads the whole
+  configuration. The ENABLE level sent to the core stays 0 until the reload
+  is done, and input restarts at the next line start.
 * Fabric reset alone. The registers return to their reset values, so
   CTRL.ENABLE becomes 0 and all pending bits are set. The core sees the
-  fabric-reset level within three clk_core cycles and acts as if ENABLE were
-  cleared. After the release the engine sends all registers once the core is
-  idle.
+  fabric-reset level and acts as if ENABLE were cleared. After the release
+  the engine sends all registers once the core is idle.
 * ENABLE cleared. The core stops taking input, drops a line that is only
   partly received, and finishes and sends the complete lines.
 
@@ -386,22 +473,37 @@ Configuration transfer and ENABLE
 No AHB access waits on the core. Writes complete into the fabric register,
 and each configuration register has a pending bit that the write sets. A
 transfer engine in clk_fabric sends the lowest-index pending register while
-the core is idle and not in reset. It latches the index and data, clears the
-pending bit and raises a request level. The core side synchronizes the
-request, takes the held index and data (a qualified crossing), updates the
-top's copy, drives one broadcast write to the partitions along the north
-band, and raises an acknowledge. The engine drops the request when it sees
-the acknowledge, and waits for the acknowledge to fall before the next
-register.
+the synchronized core idle is 1, the acknowledge is low and the core is not in
+reset. It latches the index and data, clears the pending bit and raises a
+request level. The core side synchronizes the request, takes the held index
+and data (a qualified crossing), and drives one broadcast write into a
+pipeline along the north band, one stage for each partition from P0 to P3.
+The distribution takes its copy of ENS_LEN from the stage of P1 as the write
+passes. The core raises the acknowledge five cycles after the write leaves
+the source, when it has passed P3. The engine drops the request when it sees
+the acknowledge and waits for the acknowledge to fall before the next
+register. One register takes about 10 fabric cycles.
+
+A core reset during a transfer clears the acknowledge and the broadcast. The
+engine then drops its request, waits for the synchronized acknowledge to
+fall, and relies on the reload after the reset to send that register again.
+STATUS.PENDING stays 1 while a transfer is in progress, not only while a bit is
+pending.
 
 The ENABLE level sent to the core is CTRL.ENABLE while no bit is pending, the
 engine is idle and the core-reset level is 0, and 0 otherwise. It is
-registered in clk_fabric and crosses through a two-flop synchronizer. The
-core therefore cannot start on an old configuration, however the writes, the
-resets and ENABLE are ordered. The core is idle when no line is in progress
-or committed and no result is left in the core or at ``res_*``. The line in
-progress counts because the synchronized idle level is a few cycles old when
-the engine uses it.
+registered in clk_fabric and crosses through a two-flop synchronizer, and the
+core also forces it to 0 while the fabric-reset level is 1. The core therefore
+cannot start on an old configuration, however the writes, the resets and
+ENABLE are ordered.
+
+The core idle level is the AND of the four ``sts_idle`` outputs, the
+distribution's idle (no sample held, no line in progress, no commit waiting,
+every stage empty) and the merge's idle (every stage and the output register
+empty). It is collected by a status chain along the north band. The chain
+and the partitions' own idle flags have different delays, so the level must
+hold for 31 consecutive core cycles before the core reports idle, and only
+then is it synchronized into clk_fabric.
 
 Clock-domain crossings
 ----------------------
@@ -416,9 +518,12 @@ Only these signals cross between the domains:
   synchronized and edge-detected in clk_fabric
 * the two reset levels, through the capture structure above
 
-Events of one error kind that come closer together than the synchronizer can
-resolve are merged into one toggle. Two toggles in quick succession could
-otherwise cancel and the event would be lost.
+An error toggle changes at most once every 8 core cycles, so that clk_fabric
+sees every change, and events of one kind within those 8 cycles merge into one
+change. The fabric side ignores toggle changes while the core is in reset,
+because the core reset clears the toggles, and while its own synchronizers
+refill after a fabric reset. The rules as seen at the ERROR register are given
+in the Rize-WF interface, Error events.
 
 
 Scan and clock gating
@@ -431,11 +536,14 @@ corner. The top has five chains. Each of the four core chains takes part of
 the top's core flops and then passes through P0 to P3, and the chains return
 to the west edge along the south band. The fifth chain holds the fabric flops.
 No chain ends on the first stage of a synchronizer. The RTL ties ``scan_out``
-to 0 and leaves ``scan_in`` unused, and the flow stitches the chains.
+to 0 and leaves ``scan_in`` unused. The flow stitches the chains after global
+placement, in the order of the placed flops.
 
 Register banks that share an enable are clock gated through ``wf_clk_gate``.
-These are the sample file, the residual file, the basis table, the
-configuration copies and the FIFOs. The gate's test enable is ``scan_en``, and
+These are the sample file, the residual file, the projection table, the order
+energies, the read data registers, the hold stage and result register of the
+autocorrelation, the basis tables and the configuration registers of both
+copies. The skid registers of the links are not gated. The gate's test enable is ``scan_en``, and
 its enable is a flop output or simple logic of flops.
 
 
@@ -446,8 +554,7 @@ Product qualification approves only a subset of the SG13G2 library, and the
 kit itself is left untouched. A set-up script reads the installed Liberty at
 build time and writes the approved list with the reason for each exclusion.
 Synthesis, repair, the clock tree builder, hold repair and ECOs all take that
-list, and no netlist of either level may contain a cell outside
-it.
+list, and no netlist of either level may contain a cell outside it.
 
 .. list-table::
    :header-rows: 1
@@ -457,8 +564,7 @@ it.
      - Effect on the design
    * - logic cells with four or more inputs
      - MAC, energy compare and address logic grow deeper, so we register the
-       coefficient select and keep about 12 to 15 levels of logic between
-       flops
+       coefficient select and split RATIO x E into radix-16 steps
    * - latches, except the clock gate's own
      - no lockup latches in scan chains and no latch-based gating
    * - delay cells
@@ -473,66 +579,92 @@ Floorplan
 
 The block is a strip between the beamformer to the north and the velocity
 estimator to the south, with an aspect ratio of 4.5:1 set by those
-neighbours. The four partitions stand in a row, all in the same orientation.
+neighbours. The four partitions stand in a row, all in R0.
 
 Partition outline
 -----------------
 
-The outline comes from the area at 52% utilization, counting cells and macros
-over the core area. The estimate is 340,000 um2 of cells (about 18,000 cells)
-and four macros of 784.48 x 191.34 um (600,400 um2), which gives
+The plan estimated 340,000 um2 of cells per partition and an outline of
+1,440 x 1,260 um. The first synthesis (runs/000) gave about twice that cell
+area, and the outline was derived again from it. The core holds the cells
+and the four SRAMs at 52% utilization.
 
-   A = (340,000 + 600,400) / 0.52 = 1.81 mm2.
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
 
-The partition's width w and height h also set the die. With a west end of
-250 um, three channels of 40 um, two bands of 50 um and about 2 um of row
-rounding, the die is W = 370 + 4w wide and H = h + 102 high. The aspect
-W = 4.5 H gives 4w - 4.5h = 89 um, and with w x h = A this gives
-h = 1,258 um and w = 1,438 um. We round to 1,440 x 1,260 um (1.814 mm2,
-51.8% utilization).
+   * - Item
+     - Area (um2)
+   * - SRAMs, 4 x 784.48 x 191.34 um
+     - 600,410
+   * - standard cells after synthesis, 38,075 cells (runs/000)
+     - 556,065
+   * - scan flops in place of the 4,922 flops
+     - 71,618
+   * - clock tree and repair, 18% of the above
+     - 112,982
+   * - core, (740,665 + 600,410) / 0.52
+     - 2,578,991
 
-The die is then 250 + 4 x 1,440 + 3 x 40 = 6,130 um wide and
-1,260 + 100 + 2 = 1,362 um high, an aspect of 4.50 and 8.35 mm2.
+The top joins its TopMetal1 supply stripes to the partition's end to end (see
+Power grid), so the partition width w plus one channel c must be a whole
+number n of supply pitches p. The strip is a west end of 250.08 um, four
+partitions and three channels wide, and the partition height h plus two bands
+of 15 rows and two rows of margin (120.96 um) high. With core margins of
+4.8 um east and west and 7.56 um north and south:
 
-The layout keeps a margin of a few rows and sites between the partition's
-edge and its core, so the outline in the flow settings is slightly larger
-than the core area computed here.
+   250.08 + 4w + 3c = 4.5 (h + 120.96)
 
-The outline is an estimate. It is recomputed with the same two equations
-from the synthesized cell area at RTL freeze, and then fixed. Scan flops,
-clock buffers and repair add area after synthesis, and the real cell area can
-differ from the estimate in either direction.
+   (w - 9.6)(h - 15.12) = 2,578,991 um2
+
+For c from 20 to 40 um this gives h = 1,500 to 1,507 um and w = 1,739 to
+1,746 um. On the site grid n = 24 comes closest to 4.5:1, with p = 73.92 um
+(154 sites) and c = 32.16 um, so w = 24p - c = 1,741.92 um, and h rounds up to
+398 rows (runs/003).
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - Quantity
-     - Estimate
-     - At RTL freeze
-   * - partition cell area
-     - 340,000 um2
-     - recorded in runs/
+     - Plan estimate
+     - As built
    * - partition outline
      - 1,440 x 1,260 um
-     - recorded in runs/
-   * - utilization
-     - 51.8%
-     - recorded in runs/
+     - 1,741.92 x 1,504.44 um
+   * - partition core
+     - 1.81 mm2
+     - 1,732.32 x 1,489.32 um (2,579,996 um2)
+   * - channel
+     - 40 um
+     - 32.16 um
+   * - band height
+     - 50 um
+     - 56.7 um (15 rows)
    * - die
      - 6,130 x 1,362 um
-     - recorded in runs/
+     - 7,314.24 x 1,625.40 um (4.5000:1)
+
+The pitch, the channel and the band height were settled over runs/001 to
+runs/003. At 13-row bands the north band overflowed, and the 15-row bands
+made the partition shorter and wider at the same core area.
 
 Inside a partition
 ------------------
 
-The four macros stand in one column against the east edge, in two
-face-to-face pairs. In each pair the upper macro is in R0 with its pins down
-and the lower one in MX with its pins up, and the pair shares a pin channel of
-about 60 um. The read data registers sit in those channels at the DOUT pins.
-The column is 4 x 191.34 + 2 x 60 = 885 um high, which leaves about 375 um
-below it for a logic band. West of the column, 1,440 - 784 = 656 um hold the
-macro halo and a logic column of about 630 um that runs the full height.
+The four macros stand in one column against the east edge of the core, at
+its north end, as two face-to-face pairs. In each pair the upper macro is in
+R0 with its pins down and the lower one in MX with its pins up, and the pair
+shares a pin channel of 20 rows (75.6 um). The pairs are 2 rows apart. At 16
+rows the channel mouths overflowed in the global route estimate. Only the read
+data registers and ties at the SRAM pins belong in a channel, so a partial
+placement blockage caps its density at 40%.
+
+The column is 4 x 191.34 + 2 x 75.6 + 7.56 = 924.12 um high, which leaves
+565 um of logic band below it. West of the column a logic column of 938 um
+runs the full height. The few tracks between the column and the east edge are
+closed to Metal2 to Metal4, where the global route had sent read data on long
+detours.
 
 Macros block Metal1 to Metal4, and only Metal5 crosses them. North-south
 wiring therefore stays in the logic column. Ports enter the logic column from
@@ -540,22 +672,27 @@ the north edge and leave from the south edge.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 55 20
+   :widths: 30 50 20
 
    * - Edge
      - Pins
      - Count
-   * - north, over the logic column
-     - ``clk_core``, ``rst_core_n``, ``in_*``, ``cfg_*``, ``sts_idle``,
-       ``scan_mode``, ``scan_en``
-     - 82
-   * - south
+   * - north, west part of the logic column
+     - ``in_*``
+     - 37
+   * - north, middle of the logic column
+     - ``clk_core``, ``rst_core_n``, ``scan_mode``, ``scan_en``
+     - 4
+   * - north, east part of the logic column
+     - ``cfg_*``, ``sts_idle``
+     - 41
+   * - south, from 60 um to the SRAM column
      - ``out_*``
      - 36
-   * - south, west corner
+   * - south, within 45 um of the west edge
      - ``scan_in[3:0]``
      - 4
-   * - south, east corner
+   * - south, within 45 um of the east edge
      - ``scan_out[3:0]``
      - 4
 
@@ -567,25 +704,32 @@ Top
 
 The strip is laid out from west to east as follows.
 
-* The west end, about 250 um wide, holds ``wf_ahb_regs``, ``wf_cfg_xfer``,
-  the reset synchronizers and the west-edge pins (``ahb_*``, ``clk_fabric``,
-  ``rst_*``, ``scan_*``).
-* The north band, about 50 um high, holds the input register at the
-  north-centre pins (``bf_*``, ``clk_core``), the beam demultiplexer, one
-  distribution stage above each partition, the configuration broadcast
-  pipeline and the status return.
-* Partitions P0 to P3 follow in a row, with channels of 40 um or less.
-* The south band, about 50 um high, holds the merge chain with one stage below
-  each partition and the output register at the south-centre pins (``res_*``).
-  The scan hops between partitions and the chain returns also run here, in
-  shift mode only.
+* The west end, 250.08 um wide, holds ``wf_ahb_regs`` and the fabric side of
+  ``wf_cfg_xfer``. The west edge carries, from south to north, the scan pins,
+  the AHB bus, and ``clk_fabric`` with ``rst_fabric_n``.
+* The north band, 15 rows high, holds the input register at the north-centre
+  pins (``bf_*``, ``clk_core``, ``rst_core_n``), the two distribution buses,
+  the configuration broadcast pipeline and the status chain.
+* Partitions P0 to P3 follow in a row at a pitch of 1,774.08 um, from
+  x = 250.08 um, and P3 ends on the east edge of the die.
+* The south band, 15 rows high, holds the merge chains and the output register
+  at the south-centre pins (``res_*``). The scan hops between partitions and
+  the chain returns also run here, in shift mode only.
+
+The die centre, where the input and output registers stand, is at
+x = 3,657.12 um, above the east end of P1. ``rst_core_n`` enters beside
+``clk_core`` there, because its raw level must reach every partition's reset
+synchronizer within the top's 4.0 ns share. From the west edge its path to
+``u_beam3`` (about 5.9 mm) missed that share.
+
+The rows keep a halo of 20 um beside each partition and one row along the
+bands, and the flow's macro placer gets no halo. Global placement runs at a
+target density of 0.4 (runs/004).
 
 Partitions route their signals on Metal1 to Metal5 and give those layers up
 over their area, so top-level traffic along the strip runs in the bands on
-Metal2 to Metal5. The partition pitch is 1,480 um, and the input and output
-registers are at x = 3,065 um, so no top-level hop is longer than about
-1.6 mm. The top routes up to TopMetal1, and
-TopMetal2 is reserved for chip power.
+Metal2 to Metal5. The top routes up to TopMetal1, and TopMetal2 is reserved
+for chip power.
 
 
 Timing budgets
@@ -633,17 +777,18 @@ for a read decoded in the same cycle as its address. The slave therefore
 registers the address first and the read data one cycle later.
 
 A boundary path between the levels runs from a top flop to a partition flop
-or back. We split it at the partition pin, and each side gets about 4 ns of
-the 8.08 ns left after uncertainty.
+or back. We split it at the partition pin, 4.0 ns outside the partition and
+4.08 ns inside, of the 8.08 ns left after uncertainty. The raw ``rst_core_n``
+gets the same 4.0 ns from the top's pin to each partition pin.
 
 SRAM read and write
 -------------------
 
 Clock to DOUT is 6.4 to 6.6 ns at the slow corner. DOUT goes straight into the
-read data register with no logic, and the macros' clock is taken from an
-earlier point of the tree, about 0.5 ns ahead of the registers. The read path
-then has 8.333 + 0.5 - 6.6 - 0.25 = 1.98 ns, before setup and derating, for
-the wire to the register in the pin channel.
+read data register with no logic. The SRAM clock pins are kept off the tree
+while it is built and then joined to an earlier point of it, 0.5 ns ahead of
+the registers. The read path then has 8.333 + 0.5 - 6.6 - 0.25 = 1.98 ns,
+before setup and derating, for the wire to the register in the pin channel.
 
 The early macro clock costs the address, data and mask paths into the macros
 0.5 ns of setup. They leave a register and meet no logic, so they have several
@@ -654,38 +799,38 @@ MAC
 
 Each MAC registers its operands, with the 64-to-1 coefficient select
 registered before the multiplier. The product is registered before the
-accumulator, and the multiplier may be split over two stages where its depth
-needs it. The 36-bit accumulate closes in one cycle, and that loop has the
+accumulator. The 36-bit accumulate closes in one cycle, and that loop has the
 whole period less clock-to-output, setup, uncertainty and derating, about
 7.2 ns at the slow corner.
 
 Hierarchy clock balance
 -----------------------
 
-A partition's clock tree delays its registers by about 1.2 to 1.4 ns at the
-slow corner and 0.6 to 0.7 ns at the fast corner. The top's tree builder takes
-each partition clock pin as a sink with that insertion delay, read from the
-partition's timing view for each corner, so the pin is reached that much early
-and the partition's registers line up with the top's.
+A partition's clock tree delays its registers by 1.46 to 1.61 ns at the slow
+corner and 0.69 to 0.81 ns at the fast corner (runs/005, on estimated wires).
+The top's tree builder takes each partition clock pin as a sink with that
+insertion delay, read from the partition's timing view for each corner, so
+the pin is reached that much early and the partition's registers line up with
+the top's.
 
 The skew left between a top register and a partition register on a boundary
 path must stay within 0.2 ns at the slow corner and 0.1 ns at the fast corner.
 Half of it is the spread of the partition's tree about its mean, and half
-is the top tree's skew. Flat timing across the levels is checked by a
-project script.
+is the top tree's skew. The top has not yet been through its clock tree.
 
 Hold buffers
 ------------
 
 Hold is repaired with plain buffers. A buf_1 has 7.26 um2 and delays about
 0.13 ns at the slow corner and 0.07 ns at the fast corner. The budgets are
-10% of standard-cell area in each partition (34,000 um2 at the estimate) and
-8% at the top (18,100 um2 at an estimated 12,000 cells, or 227,000 um2).
+10% of standard-cell area in each partition (about 74,000 um2 at the
+740,665 um2 the outline allows for) and 8% at the top (about 22,000 um2 at
+the 274,492 um2 of runs/004).
 
 SRAM inputs need the most hold. A_DIN and A_BM need up to 1.06 ns at the slow
 corner and A_ADDR 0.87 ns. The early macro clock and the launching flop's
 clock-to-output (about 0.3 ns) cover most of it. The counts below are before
-derating.
+derating, and the shares are of the areas above.
 
 .. list-table::
    :header-rows: 1
@@ -697,34 +842,47 @@ derating.
    * - SRAM inputs, macro clock 0.5 ns early
      - 3 on each of 512 data and mask pins, 1 on each of 36 address pins,
        11,400 um2
-     - 3.4% of partition area
+     - 1.5% of partition area
    * - SRAM inputs, macro clock on the register tree
      - 7 on each of 512 pins, 26,000 um2
-     - 7.7% of partition area
-   * - top to partition, about 300 inputs, pin balanced to the partition's
+     - 3.5% of partition area
+   * - top to partition, 308 inputs, pin balanced to the partition's
        registers
      - 9 to 10 each, 17,600 to 22,100 um2
-     - 7.8 to 9.7% of top area
+     - 6.4 to 8.1% of top area
    * - top to partition, with the residual skew above
      - at most 2 each, 4,400 um2
-     - 1.9% of top area
+     - 1.6% of top area
 
-Without the early macro clock the SRAMs alone would take most of the
-partition's budget, and without the insertion delay at the partition pins the
-boundary inputs would take all of the top's. The measured hold-buffer shares
-are recorded in runs/.
+Without the insertion delay at the partition pins the boundary inputs alone
+would take all of the top's budget. After the partition's tree, with the SRAM
+clock 0.47 to 0.53 ns early, hold repair took 318 buffers (2,444 um2, 0.37% of
+the partition's standard-cell area, runs/005). The top's share has not been
+measured.
 
 
 Power grid
 ==========
 
-A partition has Metal1 rails along its rows, horizontal stripes on Metal5 and
-vertical stripes on TopMetal1. Metal5 stripes also cross each macro's
-Metal4 supply pins. The partition's supply pins are on TopMetal1.
+A partition has Metal1 rails along its rows and TopMetal1 stripes 3.0 um wide
+every 73.92 um, which are its supply pins. In partition coordinates VSS is at
+x = 20.88 + 73.92k um and VDD at x = 57.84 + 73.92k um, and every stripe
+reaches the north and south edges. The width plus the channel is 24 pitches,
+so the stripes of all four copies are in phase, and the top's stripe between
+two copies runs down the middle of the channel. The rails reach TopMetal1
+through via stacks.
 
-The top uses the same pattern in its rows (the west end and the bands).
-Its TopMetal1 stripes are on the partitions' pitch and offset, so that they
-land on the partitions' supply pins. TopMetal2 is left to chip power.
+Metal5 stripes run over the SRAMs only, 2.0 um wide every 40.32 um, across the
+macros' Metal4 supply pins and up to TopMetal1. In the logic column Metal5
+stripes would run beside the Metal1 rails without crossing them, and the grid
+builder stops on such stripes.
+
+The top has Metal1 rails in its rows, Metal5 stripes 2.0 um wide every
+22.68 um along the bands, and TopMetal1 stripes on the partitions' pitch and
+phase, read from the partition's abstract. The grid builder stops each top
+stripe short of a partition, so a flow script carries it on to the partition
+edge, where it meets the partition's stripe end to end. A via from above is
+not possible, since TopMetal2 is left to chip power.
 
 The static drop must stay within 2% per rail at full-load activity. The drops
 of the two levels add, since a partition's current flows through the top's
@@ -739,12 +897,14 @@ Verification
 The reference model is written from this specification and is bit-exact to
 the design. The self-checking top-level testbench checks each result beat
 against it from the result port alone. The partition is tested where it
-stands, so all four copies are exercised. Its runs are listed with the review
-findings they cover in the Rize-WF design review, and the workload run gives
-the measured input rate and the activity for power.
+stands, so all four copies are exercised. The bench runs are listed with the
+review findings they cover in the Rize-WF design review. The partition
+asserts the 90-cycle latency and the readiness of each order decision in
+every run.
 
-Beyond the sign-off command, project scripts cover a scan shift
-simulation through all chains, a four-state simulation in which no control
-output is unknown after reset, the cell-list check, the floorplan check and
-flat timing across the hierarchy. The flat timing script is not yet written.
-Run results are recorded in runs/.
+Beyond the sign-off command, project scripts cover a scan shift simulation
+through every chain (``make scan-shift``), a four-state simulation in which no
+control output is unknown after reset (``make reset-check``), the cell-list
+check, the floorplan check and flat timing across the hierarchy
+(``make flat-timing``). The flat timing script is built but has not yet run on
+a routed design. Run results are recorded in runs/.
