@@ -25,41 +25,101 @@ RIZE_WF_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SYNTH_NETLIST_FILES=$(abspath $(RIZE_WF_NETLIST)) \
   SDC_FILE=$(abspath $(RIZE_WF_SDC)) \
   WF_BEAM_VIEWS=$(WF_BEAM_VIEWS) \
+  CASE_PORT_REPAIR_TCL=$(CURDIR)/tools/case_port_repair.tcl \
   -o $(RIZE_WF_RESULTS)/1_2_yosys.v -o $(RIZE_WF_RESULTS)/1_2_yosys.sdc
 
-.PHONY: rize_wf-netlist rize_wf-floorplan rize_wf-place rize_wf-place-report rize_wf-views \
-  rize_wf-clean-layout
+.PHONY: rize_wf-netlist rize_wf-floorplan rize_wf-place rize_wf-place-report rize_wf-cts rize_wf-grt \
+  rize_wf-route rize_wf-final rize_wf-picture rize_wf-clean-layout
 
-# A new netlist, SDC, partition view, cell list or flow script voids every
-# stage, since -o hides the netlist from make and the flow's make follows no
-# hook script
+# STAGE INPUTS
+# As for the partition, each group of stages keeps a checksum of its section of
+# the top's settings and of the flow scripts that the section names, or that
+# those source, and starts over with every later stage when it changes. A new
+# netlist, SDC, cell list or partition abstract or timing view voids the whole
+# layout, and a new partition GDS only the finishing.
+RIZE_WF_CONFIG := flow/rize_wf/config.mk
 RIZE_WF_INPUTS = $(RIZE_WF_NETLIST) $(RIZE_WF_SDC) $(WF_BEAM_VIEWS)/wf_beam.lef \
-  $(WF_BEAM_VIEWS)/wf_beam_slow.lib $(WF_BEAM_VIEWS)/wf_beam_fast.lib build/cells/cells.mk \
-  $(filter-out $(LAYOUT_READERS),$(sort $(wildcard flow/rize_wf/*) $(wildcard flow/common/*)))
+  $(WF_BEAM_VIEWS)/wf_beam_slow.lib $(WF_BEAM_VIEWS)/wf_beam_fast.lib build/cells/cells.mk
+
+# $(1) group, $(2) its first section heading (empty for the top of the file),
+# $(3) the heading after it (empty for the end), $(4) further inputs, $(5) the
+# command that voids its stages
+define rize_wf_group
+	@settings=$$(awk -v first='$(2)' -v after='$(3)' \
+	  'NR == 1 && first == "" { on = 1 } $$0 == "# " first { on = 1; seen_first = 1 } \
+	   $$0 == "# " after { on = 0; seen_after = 1 } on { print } \
+	   END { exit (first != "" && !seen_first) || (after != "" && !seen_after) }' $(RIZE_WF_CONFIG)) || \
+	  { echo "rize_wf: no section '$(2)' or '$(3)' in $(RIZE_WF_CONFIG)"; exit 1; }; \
+	named=$$(echo "$$settings" | grep -o '$$(\(RIZE_WF_FLOW\|COMMON_FLOW\))/[A-Za-z0-9_.]*' | \
+	  sed 's|$$(RIZE_WF_FLOW)|flow/rize_wf|; s|$$(COMMON_FLOW)|flow/common|' | sort -u); \
+	for script in $$named; do \
+	  test -s $$script || { echo "rize_wf: $(RIZE_WF_CONFIG) names $$script, which is missing"; exit 1; }; \
+	done; \
+	sourced=$$(for name in $$(cat $$named /dev/null | grep -o '[A-Za-z0-9_]*\.tcl' | sort -u); do \
+	  ls flow/rize_wf/$$name flow/common/$$name 2>/dev/null; done); \
+	scripts=$$(echo $$named $$sourced | tr ' ' '\n' | sort -u | grep -v -x -F $(addprefix -e ,$(LAYOUT_READERS))); \
+	{ echo "$$settings" | sha256sum; sha256sum $(4) $$scripts; } > $(RIZE_WF_WORK)/$(1).new; \
+	if ! cmp -s $(RIZE_WF_WORK)/$(1).new $(RIZE_WF_WORK)/$(1).sha256; then \
+	  echo "rize_wf: new $(1) inputs, the layout starts over from there"; \
+	  $(5) || exit 1; \
+	  mv $(RIZE_WF_WORK)/$(1).new $(RIZE_WF_WORK)/$(1).sha256; \
+	else \
+	  rm $(RIZE_WF_WORK)/$(1).new; \
+	fi
+endef
+
+RIZE_WF_START_OVER = rm -rf $(RIZE_WF_WORK)/results $(RIZE_WF_WORK)/logs $(RIZE_WF_WORK)/reports \
+  $(RIZE_WF_WORK)/objects $(RIZE_WF_LAYOUT) && mkdir -p $(RIZE_WF_RESULTS) && \
+  cp $(RIZE_WF_NETLIST) $(RIZE_WF_RESULTS)/1_2_yosys.v && cp $(RIZE_WF_SDC) $(RIZE_WF_RESULTS)/1_2_yosys.sdc
+rize_wf_clean = $(RIZE_WF_FLOW) $(1) > /dev/null
 
 rize_wf-netlist:
-	@for file in $(RIZE_WF_INPUTS); do \
+	@for file in $(RIZE_WF_INPUTS) $(RIZE_WF_CONFIG); do \
 	  test -s $$file || { echo "rize_wf: missing $$file"; exit 1; }; \
 	done
 	@mkdir -p $(RIZE_WF_WORK)
-	@sha256sum $(RIZE_WF_INPUTS) > $(RIZE_WF_WORK)/inputs.new
-	@if ! cmp -s $(RIZE_WF_WORK)/inputs.new $(RIZE_WF_WORK)/inputs.sha256; then \
-	  echo "rize_wf: new netlist, constraints, partition views or flow scripts, layout starts over"; \
-	  rm -rf $(RIZE_WF_WORK)/results $(RIZE_WF_WORK)/logs $(RIZE_WF_WORK)/reports \
-	    $(RIZE_WF_WORK)/objects $(RIZE_WF_LAYOUT); \
-	  mkdir -p $(RIZE_WF_RESULTS); \
-	  cp $(RIZE_WF_NETLIST) $(RIZE_WF_RESULTS)/1_2_yosys.v; \
-	  cp $(RIZE_WF_SDC) $(RIZE_WF_RESULTS)/1_2_yosys.sdc; \
-	  mv $(RIZE_WF_WORK)/inputs.new $(RIZE_WF_WORK)/inputs.sha256; \
-	else \
-	  rm $(RIZE_WF_WORK)/inputs.new; \
-	fi
+	$(call rize_wf_group,layout,,CLOCK TREE,$(RIZE_WF_INPUTS),$(RIZE_WF_START_OVER))
+	$(call rize_wf_group,tree,CLOCK TREE,ROUTING,,$(call rize_wf_clean,clean_cts clean_route clean_finish))
+	$(call rize_wf_group,routing,ROUTING,FINISHING,,$(call rize_wf_clean,clean_route clean_finish))
+	$(call rize_wf_group,finishing,FINISHING,,$(wildcard $(WF_BEAM_VIEWS)/wf_beam.gds),$(call rize_wf_clean,clean_finish))
 
 rize_wf-floorplan: rize_wf-netlist
 	$(RIZE_WF_FLOW) floorplan
 
 rize_wf-place: rize_wf-floorplan
 	$(RIZE_WF_FLOW) place
+
+rize_wf-cts: rize_wf-place
+	$(RIZE_WF_FLOW) cts
+
+rize_wf-grt: rize_wf-cts
+	$(RIZE_WF_FLOW) grt
+
+rize_wf-route: rize_wf-grt
+	$(RIZE_WF_FLOW) route
+
+# FINAL LAYOUT
+# The final DEF and GDS go where the sign-off configuration reads them. The
+# GDS takes the partition's own layout in, so it must be there.
+RIZE_WF_FINAL ?= $(CURDIR)/build/rize_wf/final
+
+rize_wf-final: rize_wf-route
+	@test -s $(WF_BEAM_VIEWS)/wf_beam.gds || \
+	  { echo "rize_wf: no partition GDS at $(WF_BEAM_VIEWS)/wf_beam.gds to merge"; exit 1; }
+	$(RIZE_WF_FLOW) finish
+	@mkdir -p $(RIZE_WF_FINAL)
+	cp $(RIZE_WF_RESULTS)/6_final.def $(RIZE_WF_FINAL)/rize_wf.def
+	cp $(RIZE_WF_RESULTS)/6_final.gds $(RIZE_WF_FINAL)/rize_wf.gds
+
+# The picture of the routed top, small enough for the README
+rize_wf-picture: rize_wf-final
+	@mkdir -p $(RIZE_WF_LAYOUT)
+	rm -f $(RIZE_WF_LAYOUT)/final.png
+	cd $(RIZE_WF_LAYOUT) && QT_QPA_PLATFORM=offscreen \
+	  TECH_LEF=$(ORFS_PLATFORM_DIR)/lef/sg13g2_tech.lef LEFS="$(RIZE_WF_LEFS)" \
+	  PLACED_DEF=$(RIZE_WF_FINAL)/rize_wf.def PICTURE=$(RIZE_WF_LAYOUT)/final.png PICTURE_WIDTH=800 \
+	  $(LAYOUT_VIEWER) -exit $(CURDIR)/flow/common/picture.tcl > $(RIZE_WF_LAYOUT)/final_picture.log 2>&1
+	test -s $(RIZE_WF_LAYOUT)/final.png
 
 # The viewer cannot read the router's database, so the picture and the
 # congestion estimate start from the DEF of global placement
