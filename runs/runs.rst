@@ -2,21 +2,26 @@ Runs
 ====
 
 One row per level and deciding run. Slack is setup at the slow corner in functional mode, with
-the SDC's derates, on the wires estimated at global placement. Overflow is the sum over gcells
-of the global route estimate taken on the placed design. Hold and DRC are not measured before
-the clock tree and routing. Area is that of the level's own cells (with the SRAMs in the
+the SDC's derates, on the wires of the stage reached: estimated up to the clock tree, and
+extracted by the sign-off run for a routed level. Hold is the worst hold or removal slack over
+both corners and, for a routed level, both modes. Overflow is the sum over gcells of the global
+route estimate taken on the placed design, or of the flow's own global route once it runs.
+Hold and DRC are not measured before the clock tree and routing. Area is that of the level's own cells (with the SRAMs in the
 partition), and utilization is over the core outside macros and partitions. The netlist is given
 by the first 12 digits of its sha256.
 
-===  ====================  =======  ==================  ========  =========  =====  ========  ===  ===========  ===========  ============
-run  id                    level    stage reached       WNS (ns)  TNS (ns)   hold   overflow  DRC  area (um2)   utilization  netlist
-===  ====================  =======  ==================  ========  =========  =====  ========  ===  ===========  ===========  ============
-000  000_first_synthesis   wf_beam  synthesis           +0.03     n/a        n/a    n/a       n/a  556,065      n/a          n/a
-000  000_first_synthesis   rize_wf  synthesis           +0.49     n/a        n/a    n/a       n/a  218,046      n/a          n/a
-001  001_supply_pitch      wf_beam  detailed placement  +0.085    0          n/a    not run   n/a  1,250,496    48.5%        c63a1d525d8e
-001  001_supply_pitch      rize_wf  detailed placement  +0.778    0          n/a    9,131     n/a  272,286      21.9%        c5b5863d3187
-002  002_top_metal3        rize_wf  detailed placement  +0.637    0          n/a    5,599     n/a  272,286      21.9%        c5b5863d3187
-003  003_band_height       wf_beam  detailed placement  -0.084    -0.406     n/a    155       n/a  1,250,783    48.5%        c63a1d525d8e
-003  003_band_height       rize_wf  detailed placement  +0.907    0          n/a    707       n/a  272,467      20.2%        65c283686ae1
-004  004_band_density      rize_wf  detailed placement  +1.778    0          n/a    1,307     n/a  274,492      20.3%        65c283686ae1
-===  ====================  =======  ==================  ========  =========  =====  ========  ===  ===========  ===========  ============
+===  ===================  =======  =========================  ========  ========  =========  ========  ===  ==========  ===========  ============
+run  id                   level    stage reached              WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC  area (um2)  utilization  netlist
+===  ===================  =======  =========================  ========  ========  =========  ========  ===  ==========  ===========  ============
+000  000_first_synthesis  wf_beam  synthesis                  +0.03     n/a       n/a        n/a       n/a  556,065     n/a          n/a
+000  000_first_synthesis  rize_wf  synthesis                  +0.49     n/a       n/a        n/a       n/a  218,046     n/a          n/a
+001  001_supply_pitch     wf_beam  detailed placement         +0.085    0         n/a        not run   n/a  1,250,496   48.5%        c63a1d525d8e
+001  001_supply_pitch     rize_wf  detailed placement         +0.778    0         n/a        9,131     n/a  272,286     21.9%        c5b5863d3187
+002  002_top_metal3       rize_wf  detailed placement         +0.637    0         n/a        5,599     n/a  272,286     21.9%        c5b5863d3187
+003  003_band_height      wf_beam  detailed placement         -0.084    -0.406    n/a        155       n/a  1,250,783   48.5%        c63a1d525d8e
+003  003_band_height      rize_wf  detailed placement         +0.907    0         n/a        707       n/a  272,467     20.2%        65c283686ae1
+004  004_band_density     rize_wf  detailed placement         +1.778    0         n/a        1,307     n/a  274,492     20.3%        65c283686ae1
+005  005_clock_tree       wf_beam  clock tree                 +0.322    0         +0.100     n/a       n/a  1,268,483   49.2%        c63a1d525d8e
+006  006_route_signoff    wf_beam  GDS, sign-off              +0.790    0         +0.046     52        0    1,270,185   49.2%        c63a1d525d8e
+008  008_top_bus_stages   rize_wf  GDS                        -0.831    -24.0     -0.006     1,102     0    311,084     23.1%        0ac8c272f8b0
+===  ===================  =======  =========================  ========  ========  =========  ========  ===  ==========  ===========  ============

@@ -16,7 +16,6 @@ export SDC_FILE ?= $(REPO_ROOT)/constraints/rize_wf_func.sdc
 WF_BEAM_VIEWS ?= $(REPO_ROOT)/build/wf_beam/views
 export WF_BEAM_LEF = $(WF_BEAM_VIEWS)/wf_beam.lef
 export ADDITIONAL_LEFS = $(WF_BEAM_LEF)
-export ADDITIONAL_GDS = $(WF_BEAM_VIEWS)/wf_beam.gds
 
 # LIBRARIES
 KIT_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
@@ -78,16 +77,47 @@ export POST_PDN_TCL = $(RIZE_WF_FLOW)/supply_joints.tcl
 # strip and failed timing by tens of ns.
 export PLACE_DENSITY = 0.4
 export GPL_TIMING_DRIVEN = 1
+# Placement weights nets by timing but leaves the netlist alone, so that the
+# nets that cross between the bands can be split before repair buffers them.
+export GPL_KEEP_OVERFLOW = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(RIZE_WF_FLOW)/place_report.tcl
 
 # CLOCK TREE
-# The Liberty fanout limit of 8 binds the clock tree as well.
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
-export HOLD_SLACK_MARGIN = 0.1
+# The tree builder takes each partition clock pin as a sink with the
+# insertion delay of the partition's timing view, so the pin is reached that
+# much ahead of the top's registers. Leaf clusters of 8 keep to the Liberty
+# fanout limit. A buffer every 100 um along the strip gave a latency of 7 to
+# 11 ns, and without a skew bound the tree spent 3.7 ns of skew on data paths.
+export CLOCK_BUFFERS = $(CELL_LIST_CLOCK_BUFFERS)
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.25 -no_inverters \
+  -buf_list {$(CLOCK_BUFFERS)} -root_buf {$(CLOCK_BUFFERS)} -tree_buf {$(CLOCK_BUFFERS)} \
+  -sink_clustering_buffer {$(CLOCK_BUFFERS)}
+export CTS_SNAPSHOTS = 1
+# The port budgets follow the tree, so repair waits for the constraints to be
+# read again in the hook, which finds them under CONSTRAINTS_SDC because the
+# flow drops SDC_FILE before this stage.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(RIZE_WF_FLOW)/after_tree.tcl
+export CONSTRAINTS_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 0.05
 
 # ROUTING
 # TopMetal2 is left to the chip's supply.
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
+# The partition's abstract states no antenna areas, so diodes are placed at
+# its edge before global routing.
+export PRE_GLOBAL_ROUTE_TCL = $(RIZE_WF_FLOW)/partition_antennas.tcl
+export POST_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/report_timing.tcl
+# The north band beside the pins of partition 2 stays over capacity by up to
+# nine tracks after repair, so global routing goes on and leaves that to the
+# detailed router.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# Plain fill cells only, since the decap cells break rule M1.b
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# FINISHING
+# The partition's layout, from the same database as its abstract
+export ADDITIONAL_GDS = $(WF_BEAM_VIEWS)/wf_beam.gds
+export POST_FINAL_REPORT_TCL = $(COMMON_FLOW)/report_timing.tcl

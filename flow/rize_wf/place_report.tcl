@@ -1,11 +1,57 @@
-# GLOBAL PLACEMENT JUDGEMENT
-# Runs inside the global placement step, on the wires estimated there. Setup is
-# judged at the slow corner with the SDC's derates. The DEF feeds the picture
-# and the congestion estimate.
+# AFTER GLOBAL PLACEMENT
+# Runs inside the global placement step: the bus stages take their regions,
+# the scan chains are stitched, the ports and the long nets get their buffers,
+# and the placement is judged on the wires estimated there. Setup is judged at
+# the slow corner with the SDC's derates. The DEF feeds the picture and the
+# congestion estimate.
 
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
 set paths_report $::env(REPORTS_DIR)/3_3_place_gp_paths.rpt
+
+# BUS STAGES
+source [file join [file dirname [info script]] stages.tcl]
+
 # SCAN CHAINS
 source [file join [file dirname [info script]] .. common scan_stitch.tcl]
+
+# OUTPUT PORTS
+# Every output port gets a buffer of its own. The flow buffered the ports
+# before this placement, when the scan outputs were still tied low, and the
+# stitch has since joined them to the east partition.
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if { [$port getIoType] ne "OUTPUT" || $net eq "NULL" } {
+    continue
+  }
+  set buffered 0
+  set loads [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if { [$iterm getIoType] eq "OUTPUT" } {
+      set buffered [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]
+    } else {
+      incr loads
+    }
+  }
+  if { !$buffered || $loads > 1 } {
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_ports [$port getName]] \
+      -buffer_name port_buffer -net_name port_net
+    puts "output ports: [$port getName] buffered"
+  }
+}
+
+# BAND CROSSINGS
+source [file join [file dirname [info script]] band_split.tcl]
+
+# BUFFER TREES
+source [file join [file dirname [info script]] fanout_trees.tcl]
+
+# The scan enable and scan mode are held by case analysis in the functional
+# constraints, and repair leaves such nets unbuffered unless told. The
+# router's own command for that is kept with the tools.
+source $::env(CASE_PORT_REPAIR_TCL)
+
+# PATHS
 estimate_parasitics -placement
 
 report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 \
@@ -15,6 +61,66 @@ report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_c
 set partition_pins [get_pins -of_objects [get_cells -filter "ref_name == wf_beam" *]]
 report_checks -path_delay max -corner slow -through $partition_pins -group_path_count 10 \
   -endpoint_path_count 1 -digits 3 >> $paths_report
+
+# BUS HOPS
+# Distance between the register centres of consecutive bus stages, and from
+# the end stages to their partition's pins
+proc stage_centre { stage } {
+  set block [ord::get_db_block]
+  if { [string match u_beam* $stage] } {
+    lassign [split $stage /] name pin
+    set box [[[$block findInst $name] findITerm $pin] getBBox]
+    return [list [$box xCenter] [$box yCenter]]
+  }
+  set xs {}
+  set ys {}
+  foreach inst [$block getInsts] {
+    if { [string match "$stage.*" [string map {\\ {}} [$inst getName]]] } {
+      set box [$inst getBBox]
+      lappend xs [$box xCenter]
+      lappend ys [$box yCenter]
+    }
+  }
+  if { [llength $xs] == 0 } {
+    error "bus hops: no registers of $stage"
+  }
+  return [list [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }] [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]]
+}
+set hops {
+  u_dist.u_west_centre u_dist.u_west_near
+  u_dist.u_west_near u_beam1/in_valid
+  u_dist.u_west_centre u_dist.u_west_near_pass
+  u_dist.u_west_near_pass u_dist.u_west_far
+  u_dist.u_west_far u_beam0/in_valid
+  u_dist.u_east_centre u_dist.u_east_near
+  u_dist.u_east_near u_beam2/in_valid
+  u_dist.u_east_centre u_dist.u_east_near_pass
+  u_dist.u_east_near_pass u_dist.u_east_far
+  u_dist.u_east_far u_beam3/in_valid
+  u_beam0/out_valid u_merge.u_west_far
+  u_merge.u_west_far u_merge.u_west_near_join
+  u_beam1/out_valid u_merge.u_west_near
+  u_merge.u_west_near u_merge.u_west_near_join
+  u_merge.u_west_near_join u_merge.u_west_centre
+  u_beam2/out_valid u_merge.u_east_near
+  u_merge.u_east_near u_merge.u_east_near_join
+  u_beam3/out_valid u_merge.u_east_far
+  u_merge.u_east_far u_merge.u_east_near_join
+  u_merge.u_east_near_join u_merge.u_east_centre
+  u_merge.u_west_centre u_merge.u_output
+  u_merge.u_east_centre u_merge.u_output
+}
+set hop_report [open $::env(REPORTS_DIR)/3_3_bus_hops.rpt w]
+set longest 0
+foreach {from to} $hops {
+  lassign [stage_centre $from] x1 y1
+  lassign [stage_centre $to] x2 y2
+  set length [expr { double(abs($x2 - $x1) + abs($y2 - $y1)) / $dbu }]
+  set longest [expr { max($longest, $length) }]
+  puts $hop_report [format "%-26s %-26s %8.1f um" $from $to $length]
+}
+close $hop_report
+puts [format "bus hops: longest %.1f um, all in %s" $longest $::env(REPORTS_DIR)/3_3_bus_hops.rpt]
 
 # Setup is worst at the slow corner, so the figures over both corners are its own
 puts "slow corner setup after global placement"

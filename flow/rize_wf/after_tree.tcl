@@ -1,0 +1,15 @@
+# CONSTRAINTS AFTER THE TREE
+# The port budgets count from the mean clock arrival at the registers, which
+# the constraints measure only once the tree is built.
+set ::clock_tree_built 1
+read_sdc $::env(CONSTRAINTS_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# REPAIR
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+source [file join [file dirname [info script]] .. common report_timing.tcl]
