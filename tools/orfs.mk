@@ -25,41 +25,89 @@ WF_BEAM_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(WF_BEAM_RESULTS)/1_2_yosys.v -o $(WF_BEAM_RESULTS)/1_2_yosys.sdc
 
 .PHONY: wf_beam-netlist wf_beam-floorplan wf_beam-place wf_beam-place-report wf_beam-check wf_beam-views \
-  wf_beam-views-write wf_beam-clean-layout
+  wf_beam-views-write wf_beam-cts wf_beam-grt wf_beam-route wf_beam-final wf_beam-picture \
+  wf_beam-clean-layout
 
-# A new netlist, SDC, cell list or flow script voids every stage, since the
-# flow's make neither sees the netlist behind -o nor follows its hook scripts.
-# Under the top Makefile the netlist and cell list have rules of their own.
-# Scripts that only read a finished database (views, pictures, the congestion
-# estimate) void nothing.
+# STAGE INPUTS
+# The flow's make neither sees the netlist behind -o nor follows its settings
+# and hook scripts, so each group of stages keeps a checksum of its inputs and
+# starts over, with every later stage, when they change. A group's inputs are
+# its sections of the partition settings, the flow scripts that these name, and
+# the flow scripts that those name in turn. A new netlist, SDC or cell list
+# voids the whole layout. Under the top Makefile the netlist and cell list have
+# rules of their own. Scripts that only read a database (views, pictures,
+# reports, the congestion estimate) void nothing.
 LAYOUT_READERS := flow/wf_beam/views.tcl flow/common/picture.tcl flow/common/congestion.tcl \
-  flow/common/write_def.tcl
-WF_BEAM_INPUTS = $(WF_BEAM_NETLIST) $(WF_BEAM_SDC) build/cells/cells.mk \
-  $(filter-out $(LAYOUT_READERS),$(sort $(wildcard flow/wf_beam/*) $(wildcard flow/common/*)))
+  flow/common/write_def.tcl flow/common/report_timing.tcl flow/common/check_clock_cells.tcl
+WF_BEAM_CONFIG := flow/wf_beam/config.mk
+WF_BEAM_INPUTS = $(WF_BEAM_NETLIST) $(WF_BEAM_SDC) build/cells/cells.mk
+
+# $(1) group, $(2) its first section heading (empty for the top of the file),
+# $(3) the heading after it (empty for the end), $(4) further inputs, $(5) the
+# command that voids its stages
+define wf_beam_group
+	@settings=$$(awk -v first='$(2)' -v after='$(3)' \
+	  'NR == 1 && first == "" { on = 1 } $$0 == "# " first { on = 1; seen_first = 1 } \
+	   $$0 == "# " after { on = 0; seen_after = 1 } on { print } \
+	   END { exit (first != "" && !seen_first) || (after != "" && !seen_after) }' $(WF_BEAM_CONFIG)) || \
+	  { echo "wf_beam: no section '$(2)' or '$(3)' in $(WF_BEAM_CONFIG)"; exit 1; }; \
+	named=$$(echo "$$settings" | grep -o '$$(\(WF_BEAM_FLOW\|COMMON_FLOW\))/[A-Za-z0-9_.]*' | \
+	  sed 's|$$(WF_BEAM_FLOW)|flow/wf_beam|; s|$$(COMMON_FLOW)|flow/common|' | sort -u); \
+	for script in $$named; do \
+	  test -s $$script || { echo "wf_beam: $(WF_BEAM_CONFIG) names $$script, which is missing"; exit 1; }; \
+	done; \
+	sourced=$$(for name in $$(cat $$named /dev/null | grep -o '[A-Za-z0-9_]*\.tcl' | sort -u); do \
+	  ls flow/wf_beam/$$name flow/common/$$name 2>/dev/null; done); \
+	scripts=$$(echo $$named $$sourced | tr ' ' '\n' | sort -u | grep -v -x -F $(addprefix -e ,$(LAYOUT_READERS))); \
+	{ echo "$$settings" | sha256sum; sha256sum $(4) $$scripts; } > $(WF_BEAM_WORK)/$(1).new; \
+	if ! cmp -s $(WF_BEAM_WORK)/$(1).new $(WF_BEAM_WORK)/$(1).sha256; then \
+	  echo "wf_beam: new $(1) inputs, the layout starts over from there"; \
+	  $(5) || exit 1; \
+	  mv $(WF_BEAM_WORK)/$(1).new $(WF_BEAM_WORK)/$(1).sha256; \
+	else \
+	  rm $(WF_BEAM_WORK)/$(1).new; \
+	fi
+endef
+
+WF_BEAM_START_OVER = rm -rf $(WF_BEAM_WORK)/results $(WF_BEAM_WORK)/logs $(WF_BEAM_WORK)/reports \
+  $(WF_BEAM_WORK)/objects $(WF_BEAM_LAYOUT) && mkdir -p $(WF_BEAM_RESULTS) && \
+  cp $(WF_BEAM_NETLIST) $(WF_BEAM_RESULTS)/1_2_yosys.v && cp $(WF_BEAM_SDC) $(WF_BEAM_RESULTS)/1_2_yosys.sdc
+wf_beam_clean = $(WF_BEAM_FLOW) $(1) > /dev/null
 
 wf_beam-netlist: $(WF_BEAM_NETLIST) $(WF_BEAM_SDC) build/cells/dont_use.txt
-	@for file in $(WF_BEAM_INPUTS); do \
+	@for file in $(WF_BEAM_INPUTS) $(WF_BEAM_CONFIG); do \
 	  test -s $$file || { echo "wf_beam: missing $$file"; exit 1; }; \
 	done
 	@mkdir -p $(WF_BEAM_WORK)
-	@sha256sum $(WF_BEAM_INPUTS) > $(WF_BEAM_WORK)/inputs.new
-	@if ! cmp -s $(WF_BEAM_WORK)/inputs.new $(WF_BEAM_WORK)/inputs.sha256; then \
-	  echo "wf_beam: new netlist, constraints or flow scripts, layout starts over"; \
-	  rm -rf $(WF_BEAM_WORK)/results $(WF_BEAM_WORK)/logs $(WF_BEAM_WORK)/reports \
-	    $(WF_BEAM_WORK)/objects $(WF_BEAM_LAYOUT); \
-	  mkdir -p $(WF_BEAM_RESULTS); \
-	  cp $(WF_BEAM_NETLIST) $(WF_BEAM_RESULTS)/1_2_yosys.v; \
-	  cp $(WF_BEAM_SDC) $(WF_BEAM_RESULTS)/1_2_yosys.sdc; \
-	  mv $(WF_BEAM_WORK)/inputs.new $(WF_BEAM_WORK)/inputs.sha256; \
-	else \
-	  rm $(WF_BEAM_WORK)/inputs.new; \
-	fi
+	$(call wf_beam_group,layout,,CLOCK TREE,$(WF_BEAM_INPUTS),$(WF_BEAM_START_OVER))
+	$(call wf_beam_group,tree,CLOCK TREE,ROUTING,,$(call wf_beam_clean,clean_cts clean_route clean_finish))
+	$(call wf_beam_group,routing,ROUTING,FINISHING,,$(call wf_beam_clean,clean_route clean_finish))
+	$(call wf_beam_group,finishing,FINISHING,,,$(call wf_beam_clean,clean_finish))
 
 wf_beam-floorplan: wf_beam-netlist
 	$(WF_BEAM_FLOW) floorplan
 
 wf_beam-place: wf_beam-floorplan
 	$(WF_BEAM_FLOW) place
+
+wf_beam-cts: wf_beam-place
+	$(WF_BEAM_FLOW) cts
+
+wf_beam-grt: wf_beam-cts
+	$(WF_BEAM_FLOW) grt
+
+wf_beam-route: wf_beam-grt
+	$(WF_BEAM_FLOW) route
+
+# FINAL LAYOUT
+# The final DEF and GDS go where the sign-off configuration reads them
+WF_BEAM_FINAL ?= $(CURDIR)/build/wf_beam/final
+
+wf_beam-final: wf_beam-route
+	$(WF_BEAM_FLOW) finish
+	@mkdir -p $(WF_BEAM_FINAL)
+	cp $(WF_BEAM_RESULTS)/6_final.def $(WF_BEAM_FINAL)/wf_beam.def
+	cp $(WF_BEAM_RESULTS)/6_final.gds $(WF_BEAM_FINAL)/wf_beam.gds
 
 # Global placement is judged from its DEF, since the viewer cannot read the
 # router's database
@@ -118,7 +166,7 @@ wf_beam-views-write:
 	@test -n "$(WF_BEAM_VIEW_SOURCE)" -a -s "$(WF_BEAM_RESULTS)/$(WF_BEAM_VIEW_SOURCE).odb" || \
 	  { echo "wf_beam-views: no partition database $(or $(WF_BEAM_VIEW_SOURCE),among $(WF_BEAM_VIEW_STAGES))"; exit 1; }
 	@mkdir -p $(WF_BEAM_VIEWS)
-	@rm -f $(WF_BEAM_VIEWS)/wf_beam.lef $(WF_BEAM_VIEWS)/wf_beam_*.lib $(WF_BEAM_VIEWS)/*.log
+	@rm -f $(WF_BEAM_VIEWS)/wf_beam.lef $(WF_BEAM_VIEWS)/wf_beam_*.lib $(WF_BEAM_VIEWS)/wf_beam.gds $(WF_BEAM_VIEWS)/*.log
 	@echo "wf_beam-views: from $(WF_BEAM_VIEW_SOURCE).odb"
 	grep -v '^set_driving_cell' $(WF_BEAM_SDC) > $(WF_BEAM_VIEWS)/wf_beam_views.sdc
 	@! grep -q set_driving_cell $(WF_BEAM_VIEWS)/wf_beam_views.sdc || \
@@ -127,11 +175,22 @@ wf_beam-views-write:
 	$(call wf_beam_view,slow,slow,wf_beam_slow.lib)
 	$(call wf_beam_view,typ,typ,wf_beam_typ.lib)
 	$(call wf_beam_view,fast,fast,wf_beam_fast.lib)
+	@if [ "$(WF_BEAM_VIEW_SOURCE)" = 6_final ]; then cp $(WF_BEAM_RESULTS)/6_final.gds $(WF_BEAM_VIEWS)/wf_beam.gds; fi
 	@for view in wf_beam.lef wf_beam_slow.lib wf_beam_typ.lib wf_beam_fast.lib; do \
 	  test -s $(WF_BEAM_VIEWS)/$$view || { echo "wf_beam-views: $$view was not written"; exit 1; }; \
 	done
 	@! grep -H -E '^\[?ERROR' $(WF_BEAM_VIEWS)/*.log || { echo "wf_beam-views: errors in the logs"; exit 1; }
 	@grep -H -E '^ *(SIZE|library ?\()' $(WF_BEAM_VIEWS)/wf_beam.lef $(WF_BEAM_VIEWS)/wf_beam_*.lib
+
+# The picture of the routed partition, small enough for the README
+wf_beam-picture: wf_beam-final
+	@mkdir -p $(WF_BEAM_LAYOUT)
+	rm -f $(WF_BEAM_LAYOUT)/final.png
+	cd $(WF_BEAM_LAYOUT) && $(WF_BEAM_REPORT_ENV) PLACED_DEF=$(WF_BEAM_FINAL)/wf_beam.def \
+	  PICTURE=$(WF_BEAM_LAYOUT)/final.png PICTURE_WIDTH=800 \
+	  QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -exit $(CURDIR)/flow/common/picture.tcl \
+	  > $(WF_BEAM_LAYOUT)/final_picture.log 2>&1
+	test -s $(WF_BEAM_LAYOUT)/final.png
 
 wf_beam-clean-layout:
 	rm -rf $(WF_BEAM_WORK) $(WF_BEAM_LAYOUT)
