@@ -8,7 +8,11 @@ read_def $::env(PLACED_DEF)
 # Display controls are set through save_image, since the viewer ignores
 # set_display_controls without its window. Port markers and the supply grid
 # are left out: at the top they hid the cells in the bands.
-save_image -width 2400 \
+set width 2400
+if { [info exists ::env(PICTURE_WIDTH)] } {
+  set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width \
   -display_option {"Shape Types/Pins" false} \
   -display_option {"Nets/Power" false} \
   -display_option {"Nets/Ground" false} \

@@ -31,7 +31,7 @@ ifeq ($(strip $(CELL_LIST_DONT_USE)),)
   $(error no cell list in $(CELL_LIST_DIR); build it first)
 endif
 export DONT_USE_CELLS = $(CELL_LIST_DONT_USE)
-export CTS_BUF_LIST = $(CELL_LIST_CLOCK_BUFFERS)
+export CLOCK_BUFFERS = $(CELL_LIST_CLOCK_BUFFERS)
 
 # FLOORPLAN
 # The outline holds the cells and the four SRAMs at 52% of the core area:
@@ -87,11 +87,31 @@ export POST_GLOBAL_PLACE_TCL = $(WF_BEAM_FLOW)/read_registers.tcl
 export PRE_DETAIL_PLACE_TCL = $(WF_BEAM_FLOW)/channels.tcl
 
 # CLOCK TREE
-# The Liberty fanout limit of 8 binds the clock tree as well.
-export CTS_CLUSTER_SIZE = 8
+# Every level of the tree, the root included, takes approved clock buffers
+# alone, so no minimum-size buffer or inverter can enter it. Leaf clusters of 8
+# keep to the Liberty fanout limit, which binds the tree as well. Without a skew
+# bound the tree builder spends skew on data paths. These options replace the
+# flow's own tree settings.
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15 -no_inverters \
+  -buf_list {$(CLOCK_BUFFERS)} -root_buf {$(CLOCK_BUFFERS)} -tree_buf {$(CLOCK_BUFFERS)} \
+  -sink_clustering_buffer {$(CLOCK_BUFFERS)}
+export PRE_CTS_TCL = $(WF_BEAM_FLOW)/sram_clock_detach.tcl
+# The port budgets follow the tree, so repair waits for the constraints to be
+# read again in the hook, which takes them from CONSTRAINTS_SDC because the
+# flow drops SDC_FILE before this stage.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(WF_BEAM_FLOW)/after_tree.tcl
+export CONSTRAINTS_SDC = $(SDC_FILE)
+export SRAM_CLOCK_LEAD = 0.5
 # Hold into the SRAM data and mask pins needs the extra margin
 export HOLD_SLACK_MARGIN = 0.1
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export POST_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/report_timing.tcl
+# Plain fill cells only, since the decap cells break rule M1.b
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# FINISHING
+export POST_FINAL_REPORT_TCL = $(COMMON_FLOW)/report_timing.tcl
