@@ -174,4 +174,33 @@ $(addprefix ci-,$(CI_STEPS)): ci-%: $$(addprefix ci-,$$(CI_NEEDS_$$*))
 	    tail -n 25 $(CI_DIR)/$*.log | sed 's/^/      /'; \
 	  fi
 
+# SIGN-OFF
+# Every level from the checkout to GDS, then the sign-off command on each level and the
+# project's own scripts. Each part runs even when an earlier one failed, so that one run
+# shows every miss; the target fails at the end if any part did.
+SIGNOFF_PARTS := signoff-layout signoff-wf_beam signoff-rize_wf scan-shift reset-check \
+  flat-timing flat-timing-hold check-targets
+
+.PHONY: signoff signoff-layout signoff-wf_beam signoff-rize_wf
+signoff:
+	@failed=; \
+	  for part in $(SIGNOFF_PARTS); do \
+	    $(MAKE) --no-print-directory $$part || failed="$$failed $$part"; \
+	  done; \
+	  if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	  echo "make signoff: every part passed"
+
+signoff-layout:
+	$(MAKE) --no-print-directory cells
+	$(MAKE) --no-print-directory wf_beam-synth
+	$(MAKE) --no-print-directory wf_beam-final
+	$(MAKE) --no-print-directory wf_beam-views
+	$(MAKE) --no-print-directory rize_wf-synth
+	$(MAKE) --no-print-directory rize_wf-final
+
+signoff-wf_beam signoff-rize_wf: signoff-%:
+	signoff run signoff/$*.toml -j $(SIGNOFF_RUN_CORES)
+
+SIGNOFF_RUN_CORES ?= 8
+
 FORCE:
