@@ -149,8 +149,9 @@ and each fix is part of the current design.
        |fabric_reset|
 
 Three later changes to the architecture came from layout runs and from the
-register block's own design. They are kept in the same form below, and they
-have not had a review reading of their own.
+register block's own design. They are kept in the same form below. Together
+with C1 to C4 they were read again by a reviewer who had no part in them,
+whose findings follow this table.
 
 .. list-table::
    :header-rows: 1
@@ -184,6 +185,59 @@ have not had a review reading of their own.
      - An ENS_LEN write takes one wait state, then OKAY or the two-cycle
        ERROR.
      - |registers|
+
+Second review
+-------------
+
+The second reading worked cases through the changes above (commit beat,
+ENABLE held while pending, ``res_first``, reset levels, the direction buses,
+the reset pin, the ENS_LEN wait state, the error toggles, the IDLE settling
+and the grown outline) against the RTL. Nothing was simulated for it. Seven
+changes held. These cases did not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 32 23
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - ``res_first`` realigns the beat count but not the line. A core reset
+       while line L leaves, L+1 is committed and L+2 is half received gives
+       part of L, then ``res_first`` on L+3, which the receiver cannot tell
+       from L+1. A line dropped for a marker error does the same.
+     - medium
+     - Open. A flag on the first line after any dropped line or reset (or
+       a line count in the result) is proposed, with the receiver's rule in
+       the Rize-WF interface.
+     - not built, listed as open
+   * - S2
+     - A core reset pulse of about 10 ns just before a clk_fabric edge, with
+       a marker toggle at 1 and ERROR cleared. CORE_RESET is 1 for one
+       fabric cycle, the event window opens one cycle too early, and the
+       toggle's reset is seen as an event, so ERROR.MARKER is set with no
+       error at the input.
+     - medium
+     - Open. Keep events ignored for three fabric cycles after CORE_RESET
+       falls (a counter restarted while it is 1), or stretch the level.
+     - not built, listed as open. The test is a 10 ns core reset swept
+       over the clk_fabric phase, expecting ERROR = 0.
+   * - S3
+     - The specification claimed that the direction buses take 35 nets off
+       every cut west of the input register. Between the stage above P1
+       and P0 the cut is unchanged.
+     - low
+     - Text corrected in the Rize-WF specification, Distribution and merge.
+     - none needed
+   * - S4
+     - Core logic can leave reset on the 3rd clk_core edge after
+       ``rst_core_n`` rises, not only the 2nd.
+     - low
+     - Response times table of the Rize-WF interface corrected.
+     - none needed
 
 The bench runs are selected by the plusargs shown, as listed for the top's
 sign-off.

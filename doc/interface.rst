@@ -547,7 +547,7 @@ phase starts after the edge named.
      - 3rd clk_fabric edge (4th)
    * - ``rst_core_n`` rises
      - core logic leaves reset
-     - 2nd clk_core edge
+     - 2nd clk_core edge (3rd)
    * - ``rst_core_n`` rises
      - CORE_RESET = 0
      - 3rd clk_fabric edge (4th)

@@ -166,8 +166,9 @@ The plan had one stage above and below each partition in a single chain
 along each band. At global placement of the top (runs/004) the north band
 above P1 overflowed, with the stages of beams 0 and 1 and their multiplexers
 among the nets of the worst gcells. One bus per direction takes about 35 nets
-off every cut west of the input register. The runs record no top placement
-since this change yet.
+off the cut between the input register and the stage above P1 (and alike to
+the east). Between the stage above P1 and P0 one bus crosses, as before.
+The first routed top with this change is run 008.
 
 Ensemble buffer
 ---------------

@@ -1,6 +1,6 @@
 include = "signoff/rize_wf.limits.toml"
 design = "designs/rize_wf.json"
-patience = 2
+patience = 3
 
 [files]
 synth = "build/rize_wf/synth/rize_wf.v"
@@ -78,3 +78,8 @@ reason = "index and data are held by the fabric side while the request is up, an
 what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "AHB-Lite SEQ and NONSEQ transfers are served alike, since every register access is a single word, so only htrans[1] is decoded"
+
+# The die is over 12 mm2 with the four partitions merged in; the kit's extra rules run on one core
+# and are left to the release run, as the sign-off command does at a release.
+[decks]
+extra_rules = false
