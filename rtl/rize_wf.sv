@@ -39,16 +39,6 @@ module rize_wf
   output logic [4:0] scan_out
 );
 
-  // CORE RESET
-  logic core_rst_n;
-
-  wf_rst_sync u_core_rst_sync (
-    .clk(clk_core),
-    .rst_n_in(rst_core_n),
-    .scan_mode(scan_mode),
-    .rst_n_out(core_rst_n)
-  );
-
   // REGISTER BLOCK
   logic status_pending;
   logic status_idle;
@@ -115,8 +105,8 @@ module rize_wf
     .marker_event(marker_event),
     .beam_order_event(beam_order_event),
     .clk_core(clk_core),
-    .core_rst_n(core_rst_n),
     .rst_core_n(rst_core_n),
+    .scan_mode(scan_mode),
     .marker_toggle(marker_toggle),
     .beam_order_toggle(beam_order_toggle),
     .sts_idle(sts_idle),
@@ -138,7 +128,8 @@ module rize_wf
 
   wf_dist u_dist (
     .clk(clk_core),
-    .rst_n(core_rst_n),
+    .rst_core_n(rst_core_n),
+    .scan_mode(scan_mode),
     .run(run),
     .cfg_valid(cfg_valid[1]),
     .cfg_addr(cfg_addr[1]),
@@ -274,7 +265,8 @@ module rize_wf
   // MERGE
   wf_merge u_merge (
     .clk(clk_core),
-    .rst_n(core_rst_n),
+    .rst_core_n(rst_core_n),
+    .scan_mode(scan_mode),
     .beam_valid(out_valid),
     .beam_ready(out_ready),
     .beam_data(out_data),

@@ -17,8 +17,8 @@ module wf_cfg_xfer
   output logic beam_order_event,
 
   input  logic clk_core,
-  input  logic core_rst_n,
-  input  logic rst_core_n,                        // raw pin, only for the level into clk_fabric
+  input  logic rst_core_n,                        // raw pin, only into synchronizers
+  input  logic scan_mode,
   input  logic marker_toggle,
   input  logic beam_order_toggle,
   input  logic [BEAMS-1:0] sts_idle,
@@ -206,7 +206,18 @@ module wf_cfg_xfer
   assign beam_order_event = beam_order_change && events_allowed;
 
   // CORE SYNCHRONIZERS
+  logic core_rst_n;
   logic fabric_in_reset;
+
+  // The core side at the west end has its own reset synchronizer, like each stage group of the
+  // buses, so that no synchronized reset runs the length of the strip.
+  wf_rst_sync u_core_rst_sync (
+    .clk(clk_core),
+    .rst_n_in(rst_core_n),
+    .scan_mode(scan_mode),
+    .rst_n_out(core_rst_n)
+  );
+
   logic run_sync;
   logic request_sync;
 

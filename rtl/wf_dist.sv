@@ -3,7 +3,8 @@ module wf_dist
   import wf_pkg::*;
 (
   input  logic clk,
-  input  logic rst_n,
+  input  logic rst_core_n,                        // raw pin, only into the reset synchronizers
+  input  logic scan_mode,
   input  logic run,                               // ENABLE level seen by the core
   input  logic cfg_valid,                         // broadcast as it passes the input register
   input  logic [CFG_ADDR_W-1:0] cfg_addr,
@@ -33,6 +34,22 @@ module wf_dist
   localparam int ENTRY_W = 36;
   // Beat on a side bus, with the low bit of the beam
   localparam int BUS_W = 36;
+
+  // RESETS
+  // Each group of stages has its own reset synchronizer, placed with it, so that no synchronized
+  // reset runs along the band. Groups may leave reset a cycle apart. That is safe because nothing
+  // enters the buses until the reload after the reset has finished, microseconds later.
+  logic rst_n;                                    // input register, line check and centre stages
+  logic west_near_rst_n;
+  logic west_far_rst_n;
+  logic east_near_rst_n;
+  logic east_far_rst_n;
+
+  wf_rst_sync u_centre_rst_sync (.clk(clk), .rst_n_in(rst_core_n), .scan_mode(scan_mode), .rst_n_out(rst_n));
+  wf_rst_sync u_west_near_rst_sync (.clk(clk), .rst_n_in(rst_core_n), .scan_mode(scan_mode), .rst_n_out(west_near_rst_n));
+  wf_rst_sync u_west_far_rst_sync (.clk(clk), .rst_n_in(rst_core_n), .scan_mode(scan_mode), .rst_n_out(west_far_rst_n));
+  wf_rst_sync u_east_near_rst_sync (.clk(clk), .rst_n_in(rst_core_n), .scan_mode(scan_mode), .rst_n_out(east_near_rst_n));
+  wf_rst_sync u_east_far_rst_sync (.clk(clk), .rst_n_in(rst_core_n), .scan_mode(scan_mode), .rst_n_out(east_far_rst_n));
 
   // INPUT REGISTER
   logic [ENTRY_W-1:0] pin_sample;
@@ -246,7 +263,7 @@ module wf_dist
   // Stages above P1, into the partition and on toward P0
   wf_pipe_reg #(.WIDTH(BEAT_W)) u_west_near (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(west_near_rst_n),
     .in_valid(west_move && west_to_near),
     .in_ready(west_near_in_ready),
     .in_data(west_centre_beat[BEAT_W-1:0]),
@@ -257,7 +274,7 @@ module wf_dist
 
   wf_pipe_reg #(.WIDTH(BEAT_W)) u_west_near_pass (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(west_near_rst_n),
     .in_valid(west_move && west_to_pass),
     .in_ready(west_pass_in_ready),
     .in_data(west_centre_beat[BEAT_W-1:0]),
@@ -269,7 +286,7 @@ module wf_dist
   // Stage above P0
   wf_pipe_reg #(.WIDTH(BEAT_W)) u_west_far (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(west_far_rst_n),
     .in_valid(west_pass_valid),
     .in_ready(west_pass_ready),
     .in_data(west_pass_beat),
@@ -318,7 +335,7 @@ module wf_dist
   // Stages above P2, into the partition and on toward P3
   wf_pipe_reg #(.WIDTH(BEAT_W)) u_east_near (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(east_near_rst_n),
     .in_valid(east_move && east_to_near),
     .in_ready(east_near_in_ready),
     .in_data(east_centre_beat[BEAT_W-1:0]),
@@ -329,7 +346,7 @@ module wf_dist
 
   wf_pipe_reg #(.WIDTH(BEAT_W)) u_east_near_pass (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(east_near_rst_n),
     .in_valid(east_move && east_to_pass),
     .in_ready(east_pass_in_ready),
     .in_data(east_centre_beat[BEAT_W-1:0]),
@@ -341,7 +358,7 @@ module wf_dist
   // Stage above P3
   wf_pipe_reg #(.WIDTH(BEAT_W)) u_east_far (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(east_far_rst_n),
     .in_valid(east_pass_valid),
     .in_ready(east_pass_ready),
     .in_data(east_pass_beat),

@@ -3,7 +3,8 @@ module wf_merge
   import wf_pkg::*;
 (
   input  logic clk,
-  input  logic rst_n,
+  input  logic rst_core_n,                        // raw pin, only into the reset synchronizers
+  input  logic scan_mode,
 
   input  logic [BEAMS-1:0] beam_valid,
   output logic [BEAMS-1:0] beam_ready,
@@ -25,6 +26,23 @@ module wf_merge
   // Beat: {first, last, data}, or {last, data} where no first flag is carried
   localparam int BEAT_W = 34;
   localparam int PLAIN_W = 33;
+
+  // RESETS
+  // Each group of stages has its own reset synchronizer, placed with it, so that no synchronized
+  // reset runs along the band. Groups may leave reset a cycle apart. That is safe because the
+  // partitions send no result until a line has been taken in, which waits for the reload after
+  // the reset, microseconds later.
+  logic rst_n;                                    // fixed order, output register and centre stages
+  logic west_near_rst_n;
+  logic west_far_rst_n;
+  logic east_near_rst_n;
+  logic east_far_rst_n;
+
+  wf_rst_sync u_centre_rst_sync (.clk(clk), .rst_n_in(rst_core_n), .scan_mode(scan_mode), .rst_n_out(rst_n));
+  wf_rst_sync u_west_near_rst_sync (.clk(clk), .rst_n_in(rst_core_n), .scan_mode(scan_mode), .rst_n_out(west_near_rst_n));
+  wf_rst_sync u_west_far_rst_sync (.clk(clk), .rst_n_in(rst_core_n), .scan_mode(scan_mode), .rst_n_out(west_far_rst_n));
+  wf_rst_sync u_east_near_rst_sync (.clk(clk), .rst_n_in(rst_core_n), .scan_mode(scan_mode), .rst_n_out(east_near_rst_n));
+  wf_rst_sync u_east_far_rst_sync (.clk(clk), .rst_n_in(rst_core_n), .scan_mode(scan_mode), .rst_n_out(east_far_rst_n));
 
   // WEST CHAIN
   // The stage below P1 joins P0's results and its own, one whole result from each in turn.
@@ -51,7 +69,7 @@ module wf_merge
   // Stage below P0
   wf_pipe_reg #(.WIDTH(BEAT_W)) u_west_far (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(west_far_rst_n),
     .in_valid(beam_valid[0]),
     .in_ready(beam_ready[0]),
     .in_data({beam_first[0], beam_last[0], beam_data[0]}),
@@ -63,7 +81,7 @@ module wf_merge
   // Stages below P1
   wf_pipe_reg #(.WIDTH(PLAIN_W)) u_west_near (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(west_near_rst_n),
     .in_valid(beam_valid[1]),
     .in_ready(beam_ready[1]),
     .in_data({beam_last[1], beam_data[1]}),
@@ -77,8 +95,8 @@ module wf_merge
   assign west_far_ready = west_join_in_ready && !west_turn;
   assign west_near_ready = west_join_in_ready && west_turn;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge west_near_rst_n) begin
+    if (!west_near_rst_n) begin
       west_turn <= 1'b0;
     end else if (west_pick_valid && west_join_in_ready && west_pick_beat[BEAT_W-2]) begin
       west_turn <= !west_turn;
@@ -87,7 +105,7 @@ module wf_merge
 
   wf_pipe_reg #(.WIDTH(BEAT_W)) u_west_near_join (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(west_near_rst_n),
     .in_valid(west_pick_valid),
     .in_ready(west_join_in_ready),
     .in_data(west_pick_beat),
@@ -133,7 +151,7 @@ module wf_merge
   // Stage below P3
   wf_pipe_reg #(.WIDTH(PLAIN_W)) u_east_far (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(east_far_rst_n),
     .in_valid(beam_valid[3]),
     .in_ready(beam_ready[3]),
     .in_data({beam_last[3], beam_data[3]}),
@@ -145,7 +163,7 @@ module wf_merge
   // Stages below P2
   wf_pipe_reg #(.WIDTH(PLAIN_W)) u_east_near (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(east_near_rst_n),
     .in_valid(beam_valid[2]),
     .in_ready(beam_ready[2]),
     .in_data({beam_last[2], beam_data[2]}),
@@ -159,8 +177,8 @@ module wf_merge
   assign east_near_ready = east_join_in_ready && !east_turn;
   assign east_far_ready = east_join_in_ready && east_turn;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge east_near_rst_n) begin
+    if (!east_near_rst_n) begin
       east_turn <= 1'b0;
     end else if (east_pick_valid && east_join_in_ready && east_pick_beat[PLAIN_W-1]) begin
       east_turn <= !east_turn;
@@ -169,7 +187,7 @@ module wf_merge
 
   wf_pipe_reg #(.WIDTH(PLAIN_W)) u_east_near_join (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(east_near_rst_n),
     .in_valid(east_pick_valid),
     .in_ready(east_join_in_ready),
     .in_data(east_pick_beat),
