@@ -158,6 +158,12 @@ module rize_wf
   logic [BEAMS-1:0] out_last;
   logic [BEAMS-1:0] out_first;
 
+  // The core chains enter P0 and pass through the partitions in order. The flow joins the top's
+  // own flops after P3, and stitches the fabric chain.
+  logic [3:0] beam0_scan_out;
+  logic [3:0] beam1_scan_out;
+  logic [3:0] beam2_scan_out;
+
   wf_beam u_beam0 (
     .clk_core(clk_core),
     .rst_core_n(rst_core_n),
@@ -178,10 +184,8 @@ module rize_wf
     .out_first(out_first[0]),
     .scan_mode(scan_mode),
     .scan_en(scan_en),
-    .scan_in(4'd0),
-    // verilator lint_off PINCONNECTEMPTY
-    .scan_out()
-    // verilator lint_on PINCONNECTEMPTY
+    .scan_in(scan_in[3:0]),
+    .scan_out(beam0_scan_out)
   );
 
   wf_beam u_beam1 (
@@ -204,10 +208,8 @@ module rize_wf
     .out_first(out_first[1]),
     .scan_mode(scan_mode),
     .scan_en(scan_en),
-    .scan_in(4'd0),
-    // verilator lint_off PINCONNECTEMPTY
-    .scan_out()
-    // verilator lint_on PINCONNECTEMPTY
+    .scan_in(beam0_scan_out),
+    .scan_out(beam1_scan_out)
   );
 
   wf_beam u_beam2 (
@@ -230,10 +232,8 @@ module rize_wf
     .out_first(out_first[2]),
     .scan_mode(scan_mode),
     .scan_en(scan_en),
-    .scan_in(4'd0),
-    // verilator lint_off PINCONNECTEMPTY
-    .scan_out()
-    // verilator lint_on PINCONNECTEMPTY
+    .scan_in(beam1_scan_out),
+    .scan_out(beam2_scan_out)
   );
 
   wf_beam u_beam3 (
@@ -256,7 +256,7 @@ module rize_wf
     .out_first(out_first[3]),
     .scan_mode(scan_mode),
     .scan_en(scan_en),
-    .scan_in(4'd0),
+    .scan_in(beam2_scan_out),
     // verilator lint_off PINCONNECTEMPTY
     .scan_out()
     // verilator lint_on PINCONNECTEMPTY

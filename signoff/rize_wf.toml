@@ -41,16 +41,30 @@ reason = "the scan chains are stitched after placement, and the RTL ties scan_ou
 
 # RESETS
 [[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+to = ["u_beam*.rst_core_n"]
+modes = ["func"]
+reason = "each partition takes the raw core reset into its own reset synchronizer, which the partition's own sign-off checks as a reset crossing"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
 modes = ["func"]
-reason = "raw asynchronous core reset into the top's reset synchronizer, the partitions' own synchronizers and the core-reset level in clk_fabric"
+reason = "raw asynchronous core reset into the top's reset synchronizers and the core-reset level in clk_fabric"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_fabric_n"]
+to = ["u_cfg_xfer.u_fabric_level.capture"]
 modes = ["func"]
-reason = "HRESETn is timed to clk_fabric and reaches clk_core only through the capture flop of the fabric-reset level"
+reason = "HRESETn reaches clk_core only through the capture flop of the fabric-reset level"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_fabric_n"]
+modes = ["func"]
+reason = "HRESETn is asserted asynchronously and released on clk_fabric by the system, as AHB-Lite requires, so the fabric registers take it directly and the constraints time its release against clk_fabric"
 
 [[crossing]]
 scheme = "other"

@@ -282,20 +282,19 @@ proc order_chains { members starts ends sizes } {
   }]
 }
 
-# Chain ends: the top's core chains end at the first partition's scan_in
+# Chain ends: the top's core chains pass through the partitions first, as the
+# RTL joins them, and take the top's flops from the last partition's scan_out
 set begin_pins [dict create]
 set end_pins [dict create]
 foreach chain $chains {
   dict set begin_pins $chain [pin_center [$block findBTerm "scan_in\[$chain\]"]]
-  set partition_pin "NULL"
   if { [llength $partitions] > 0 } {
-    set partition_pin [[lindex $partitions 0] findITerm "scan_in\[$chain\]"]
+    set partition_pin [[lindex $partitions end] findITerm "scan_out\[$chain\]"]
+    if { $partition_pin ne "NULL" } {
+      dict set begin_pins $chain [pin_center $partition_pin]
+    }
   }
-  if { $partition_pin ne "NULL" } {
-    dict set end_pins $chain [pin_center $partition_pin]
-  } else {
-    dict set end_pins $chain [pin_center [$block findBTerm "scan_out\[$chain\]"]]
-  }
+  dict set end_pins $chain [pin_center [$block findBTerm "scan_out\[$chain\]"]]
 }
 
 set segments [dict create]
@@ -366,6 +365,28 @@ proc output_net { iterm } {
   return $net
 }
 
+# A pin that the RTL already joins to its source, directly or through
+# buffers, keeps its net
+proc driven_from { iterm source } {
+  set net [$iterm getNet]
+  for { set depth 0 } { $net ne "NULL" && $depth < 8 } { incr depth } {
+    if { $net eq $source } {
+      return 1
+    }
+    set driver "NULL"
+    foreach candidate [$net getITerms] {
+      if { [$candidate isOutputSignal] } {
+        set driver $candidate
+      }
+    }
+    if { $driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] } {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
 set report [open $report_file w]
 puts $report [format "%-6s %-8s %-10s %-60s %-60s %s" chain clock length first last through]
 set wire_total 0
@@ -373,15 +394,6 @@ foreach chain $chains {
   set clock [lindex $chain_clocks $chain]
   set members [dict get $segments $chain]
   set driver [port_net [$block findBTerm "scan_in\[$chain\]"]]
-  set previous [dict get $begin_pins $chain]
-  foreach flop $members {
-    reconnect [$flop findITerm SCD] $driver
-    set driver [output_net [$flop findITerm Q]]
-    set here [pin_center $flop]
-    set wire_total [expr { $wire_total + [distance $previous $here] }]
-    set previous $here
-  }
-
   set through {}
   if { $clock eq [lindex $chain_clocks 0] } {
     foreach partition $partitions {
@@ -390,10 +402,21 @@ foreach chain $chains {
       if { $scan_in eq "NULL" || $scan_out eq "NULL" } {
         error "scan stitch: [$partition getName] has no chain $chain"
       }
-      reconnect $scan_in $driver
+      if { ![driven_from $scan_in $driver] } {
+        reconnect $scan_in $driver
+      }
       set driver [output_net $scan_out]
       lappend through [$partition getName]
     }
+  }
+
+  set previous [dict get $begin_pins $chain]
+  foreach flop $members {
+    reconnect [$flop findITerm SCD] $driver
+    set driver [output_net [$flop findITerm Q]]
+    set here [pin_center $flop]
+    set wire_total [expr { $wire_total + [distance $previous $here] }]
+    set previous $here
   }
 
   # The output port leaves its tie cell for the chain
@@ -409,7 +432,7 @@ foreach chain $chains {
   set last [expr { [llength $members] ? [string map {\\ {}} [[lindex $members end] getName]] : "-" }]
   puts $report [format "%-6s %-8s %-10s %-60s %-60s %s" $chain $clock [llength $members] $first $last \
     [expr { [llength $through] ? [join $through ,] : "-" }]]
-  puts "scan stitch: chain $chain on $clock, [llength $members] flops[expr { [llength $through] ? " then [join $through {, }]" : "" }]"
+  puts "scan stitch: chain $chain on $clock,[expr { [llength $through] ? " through [join $through {, }], then" : "" }] [llength $members] flops"
 }
 close $report
 

@@ -101,6 +101,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(RIZE_WF_FLOW)/after_tree.tcl
 export CONSTRAINTS_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.05
+# Repair works on estimated wires, and the routed top read up to 1.1 ns worse
+# on the long control nets of the band centre, so it keeps some setup in hand.
+export SETUP_SLACK_MARGIN = 0.3
 
 # ROUTING
 # TopMetal2 is left to the chip's supply.

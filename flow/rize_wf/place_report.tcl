@@ -40,11 +40,54 @@ foreach port [$block getBTerms] {
   }
 }
 
+# INPUT PORTS
+# Each scan input is joined to its chain's first flop by the stitch, after the
+# flow has buffered the ports, so it meets that flop with no buffer between.
+# Every input port whose loads are not one buffer alone gets a buffer of its
+# own; the clocks are left to the tree builder.
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if { [$port getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK" \
+    || [string match clk_* [$port getName]] } {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  if { [llength $loads] == 0 } {
+    continue
+  }
+  if { [llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]] } {
+    continue
+  }
+  set pins [lmap iterm $loads { get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
+  insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pins -buffer_name port_buffer -net_name port_net
+  puts "input ports: [$port getName] buffered"
+}
+
 # BAND CROSSINGS
 source [file join [file dirname [info script]] band_split.tcl]
 
 # BUFFER TREES
 source [file join [file dirname [info script]] fanout_trees.tcl]
+
+# Repair after the tree removed some 900 buffers and joined their loads to
+# the nets upstream, so that 79 nets came to run from one band to the other
+# straight over the partitions, where there are no tracks, and global routing
+# overflowed by 10,000 tracks. The port, band-crossing and tree buffers laid
+# here are kept from removal and resizing; repair may still buffer their nets.
+set kept 0
+foreach inst [$block getInsts] {
+  if { [string match {port_buffer*} [$inst getName]] || [string match {band_buffer*} [$inst getName]] \
+    || [string match {fanout_buffer*} [$inst getName]] } {
+    $inst setDoNotTouch 1
+    incr kept
+  }
+}
+puts "kept buffers: $kept port, band-crossing and tree buffers kept from repair"
 
 # The scan enable and scan mode are held by case analysis in the functional
 # constraints, and repair leaves such nets unbuffered unless told. The

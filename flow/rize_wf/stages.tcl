@@ -64,7 +64,10 @@ set centre_offset [expr { round(250 * $dbu) }]
 set west_of_centre [expr { $centre_x - $centre_offset }]
 set east_of_centre [expr { $centre_x + $centre_offset }]
 
-# Stage, band and centre x of its region
+# Stage, band and centre x of its region. The reset synchronizer of each group
+# of stages shares the region of the stage that it stands beside, so that no
+# synchronized reset runs far along the band. The centre synchronizers are left
+# to the placer, beside the centre stages and the input and output registers.
 set stages [list \
   u_dist.u_west_centre     north $west_of_centre \
   u_dist.u_east_centre     north $east_of_centre \
@@ -82,7 +85,15 @@ set stages [list \
   u_merge.u_east_centre    south $east_of_centre \
   u_merge.u_east_near      south $out_pin(2) \
   u_merge.u_east_near_join south $out_pin(2) \
-  u_merge.u_east_far       south [expr { ($out_pin(2) + $out_pin(3)) / 2 }]]
+  u_merge.u_east_far       south [expr { ($out_pin(2) + $out_pin(3)) / 2 }] \
+  u_dist.u_west_near_rst_sync   north $in_pin(1) \
+  u_dist.u_west_far_rst_sync    north $in_pin(0) \
+  u_dist.u_east_near_rst_sync   north $in_pin(2) \
+  u_dist.u_east_far_rst_sync    north $in_pin(3) \
+  u_merge.u_west_far_rst_sync   south [expr { ($out_pin(0) + $out_pin(1)) / 2 }] \
+  u_merge.u_west_near_rst_sync  south $out_pin(1) \
+  u_merge.u_east_near_rst_sync  south $out_pin(2) \
+  u_merge.u_east_far_rst_sync   south [expr { ($out_pin(2) + $out_pin(3)) / 2 }]]
 
 # REGISTERS OF EACH STAGE
 foreach {stage side x} $stages {
@@ -227,3 +238,16 @@ foreach key $places {
 global_placement -incremental -timing_driven -routability_driven -density [place_density_with_lb_addon] \
   -keep_resize_below_overflow 0 -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
   -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
+
+# The regions have done their work once the stages are placed. Clock, repair
+# and hold buffers join no group, and the legalizer keeps them out of every
+# region, so with the regions left in, the leaf buffers of the output
+# register stood 400 um west of it, beyond three regions side by side, and
+# repair strung the stages' control logic across the band centre.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+puts "stage regions: removed after placement"
