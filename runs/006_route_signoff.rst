@@ -83,6 +83,13 @@ zero. That change landed while the second sign-off ran, after its synthesized ne
 before its routed netlist's, which is why only the latter passed. A gatesim run alone then passed
 on both netlists, and the pending list is empty again.
 
+A third full run on the same layout, with the testbench change in and an empty pending list,
+took 49 minutes and passed every check::
+
+   PASS  drc          3 of 3 items passed, 2943 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS wf_beam: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+
 Not checked here: the scan chains, which are not stitched in this layout, so shift mode holds
 only each flop's own loop; and the residual global routing overflow, which was judged by the
 detailed router alone.
