@@ -203,4 +203,34 @@ signoff-wf_beam signoff-rize_wf: signoff-%:
 
 SIGNOFF_RUN_CORES ?= 8
 
+# HAND-OFF VIEWS
+# What chip integration takes of each level: GDS, abstract, Liberty per corner, the routed
+# netlist, the parasitics that sign-off extracted for each corner, and the constraints of each
+# mode. The parasitics come from the level's last sign-off run, so run that first.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+.PHONY: handoff
+handoff: rize_wf-views wf_beam-views
+	@rm -rf $(HANDOFF)
+	@for level in wf_beam rize_wf; do \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    test -s $(BUILD)/signoff/$$level/parasitics/$$corner.spef || \
+	      { echo "handoff: no $$corner parasitics of $$level; run make signoff-$$level first"; exit 1; }; \
+	  done; \
+	done
+	mkdir -p $(HANDOFF)/wf_beam $(HANDOFF)/rize_wf
+	cp $(WF_BEAM_FINAL)/wf_beam.gds $(WF_BEAM_VIEWS)/wf_beam.lef $(WF_BEAM_VIEWS)/wf_beam_*.lib $(HANDOFF)/wf_beam/
+	cp $(WF_BEAM_RESULTS)/6_final.v $(HANDOFF)/wf_beam/wf_beam.v
+	cp constraints/wf_beam_func.sdc constraints/wf_beam_shift.sdc $(HANDOFF)/wf_beam/
+	cp $(RIZE_WF_FINAL)/rize_wf.gds $(RIZE_WF_VIEWS)/rize_wf.lef $(RIZE_WF_VIEWS)/rize_wf_*.lib $(HANDOFF)/rize_wf/
+	cp $(RIZE_WF_RESULTS)/6_final.v $(HANDOFF)/rize_wf/rize_wf.v
+	cp constraints/rize_wf_func.sdc constraints/rize_wf_shift.sdc $(HANDOFF)/rize_wf/
+	for level in wf_beam rize_wf; do \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    cp $(BUILD)/signoff/$$level/parasitics/$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef; \
+	  done; \
+	done
+	@ls -l $(HANDOFF)/wf_beam $(HANDOFF)/rize_wf
+
 FORCE:

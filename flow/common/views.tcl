@@ -9,9 +9,9 @@ foreach lib $::env(VIEW_LIBS) {
 read_db $::env(VIEW_SOURCE)
 
 if { $::env(VIEW_KIND) eq "abstract" } {
-  # Every layer that the partition uses is closed over its whole outline,
-  # because before routing the database holds none of its signal wires. The
-  # TopMetal1 supply stripes stay pins, for the top's stripes to join.
+  # Every layer that the level uses is closed over its whole outline, because
+  # before routing the database holds none of its signal wires. The TopMetal1
+  # supply stripes stay pins, for the stripes above to join.
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_OUT)
   exit
 }
@@ -37,4 +37,5 @@ if { $stage >= 4 } {
   set_propagated_clock [all_clocks]
 }
 
-write_timing_model -library_name wf_beam_$::env(VIEW_KIND) -cell_name wf_beam $::env(VIEW_OUT)
+set cell [[ord::get_db_block] getName]
+write_timing_model -library_name ${cell}_$::env(VIEW_KIND) -cell_name $cell $::env(VIEW_OUT)
