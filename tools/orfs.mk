@@ -37,7 +37,7 @@ WF_BEAM_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # voids the whole layout. Under the top Makefile the netlist and cell list have
 # rules of their own. Scripts that only read a database (views, pictures,
 # reports, the congestion estimate) void nothing.
-LAYOUT_READERS := flow/wf_beam/views.tcl flow/common/picture.tcl flow/common/congestion.tcl \
+LAYOUT_READERS := flow/common/views.tcl flow/common/picture.tcl flow/common/congestion.tcl \
   flow/common/write_def.tcl flow/common/report_timing.tcl flow/common/check_clock_cells.tcl
 WF_BEAM_CONFIG := flow/wf_beam/config.mk
 WF_BEAM_INPUTS = $(WF_BEAM_NETLIST) $(WF_BEAM_SDC) build/cells/cells.mk
@@ -155,7 +155,7 @@ wf_beam_view_libs = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_$(word 1,$(WF_B
 wf_beam_view = cd $(WF_BEAM_VIEWS) && VIEW_KIND=$(1) VIEW_LIBS="$(call wf_beam_view_libs,$(2))" \
   VIEW_OUT=$(WF_BEAM_VIEWS)/$(3) VIEW_SOURCE=$(WF_BEAM_RESULTS)/$(WF_BEAM_VIEW_SOURCE).odb \
   VIEW_SDC=$(WF_BEAM_VIEWS)/wf_beam_views.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/$(ORFS_PLATFORM) \
-  $(ROUTER_EXE) -threads $(ORFS_THREADS) -exit $(CURDIR)/flow/wf_beam/views.tcl > $(1).log 2>&1 \
+  $(ROUTER_EXE) -threads $(ORFS_THREADS) -exit $(CURDIR)/flow/common/views.tcl > $(1).log 2>&1 \
   || { tail -20 $(WF_BEAM_VIEWS)/$(1).log; exit 1; }
 
 # The source is looked up after placement has run, so a second make expands it

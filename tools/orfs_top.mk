@@ -111,6 +111,37 @@ rize_wf-final: rize_wf-route
 	cp $(RIZE_WF_RESULTS)/6_final.def $(RIZE_WF_FINAL)/rize_wf.def
 	cp $(RIZE_WF_RESULTS)/6_final.gds $(RIZE_WF_FINAL)/rize_wf.gds
 
+# VIEWS
+# The top's abstract and one Liberty view per corner for chip integration,
+# each in a laypnr session of its own, from the final database and its
+# extracted parasitics, with the partition's view of the same corner.
+RIZE_WF_VIEWS ?= $(CURDIR)/build/rize_wf/views
+RIZE_WF_KIT_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell
+RIZE_WF_CORNER_slow := slow_1p08V_125C
+RIZE_WF_CORNER_typ := typ_1p20V_25C
+RIZE_WF_CORNER_fast := fast_1p32V_m40C
+rize_wf_view = cd $(RIZE_WF_VIEWS) && VIEW_KIND=$(1) \
+  VIEW_LIBS="$(RIZE_WF_KIT_LIB)_$(RIZE_WF_CORNER_$(2)).lib $(WF_BEAM_VIEWS)/wf_beam_$(2).lib" \
+  VIEW_OUT=$(RIZE_WF_VIEWS)/$(3) VIEW_SOURCE=$(RIZE_WF_RESULTS)/6_final.odb \
+  VIEW_SDC=$(RIZE_WF_VIEWS)/rize_wf_views.sdc PLATFORM_DIR=$(ORFS_PLATFORM_DIR) \
+  $(ROUTER_EXE) -threads $(ORFS_THREADS) -exit $(CURDIR)/flow/common/views.tcl > $(1).log 2>&1 \
+  || { tail -20 $(RIZE_WF_VIEWS)/$(1).log; exit 1; }
+
+.PHONY: rize_wf-views
+rize_wf-views: rize_wf-final
+	@mkdir -p $(RIZE_WF_VIEWS)
+	@rm -f $(RIZE_WF_VIEWS)/rize_wf.lef $(RIZE_WF_VIEWS)/rize_wf_*.lib $(RIZE_WF_VIEWS)/*.log
+	grep -v '^set_driving_cell' $(RIZE_WF_SDC) > $(RIZE_WF_VIEWS)/rize_wf_views.sdc
+	$(call rize_wf_view,abstract,slow,rize_wf.lef)
+	$(call rize_wf_view,slow,slow,rize_wf_slow.lib)
+	$(call rize_wf_view,typ,typ,rize_wf_typ.lib)
+	$(call rize_wf_view,fast,fast,rize_wf_fast.lib)
+	@for view in rize_wf.lef rize_wf_slow.lib rize_wf_typ.lib rize_wf_fast.lib; do \
+	  test -s $(RIZE_WF_VIEWS)/$$view || { echo "rize_wf-views: $$view was not written"; exit 1; }; \
+	done
+	@! grep -H -E '^\[?ERROR' $(RIZE_WF_VIEWS)/*.log || { echo "rize_wf-views: errors in the logs"; exit 1; }
+	@grep -H -E '^ *(SIZE|library ?\()' $(RIZE_WF_VIEWS)/rize_wf.lef $(RIZE_WF_VIEWS)/rize_wf_*.lib
+
 # The picture of the routed top, small enough for the README
 rize_wf-picture: rize_wf-final
 	@mkdir -p $(RIZE_WF_LAYOUT)
