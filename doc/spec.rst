@@ -68,21 +68,24 @@ registers are flip-flops.
      - partition copy of the configuration and the 64-entry basis table
    * - top
      - ``rize_wf``
-     - top, core reset synchronizer, partition instances
+     - top, partition instances and the scan links between them
    * - top
      - ``wf_ahb_regs``
      - AHB-Lite slave and register file (clk_fabric)
    * - top
      - ``wf_cfg_xfer``
      - pending bits, transfer engine, reset levels across domains, error
-       event crossing, status return, broadcast pipeline
+       event crossing, status return, broadcast pipeline, core reset
+       synchronizer of the west end
    * - top
      - ``wf_dist``
      - input register, marker and beam-order check, line acceptance, core
-       copy of ENS_LEN, error toggles, west and east distribution buses
+       copy of ENS_LEN, error toggles, west and east distribution buses, a
+       reset synchronizer for each group of stages
    * - top
      - ``wf_merge``
-     - west and east merge chains, fixed beam order, output register
+     - west and east merge chains, fixed beam order, output register, a
+       reset synchronizer for each group of stages
    * - common
      - ``wf_pipe_reg``, ``wf_sync2``, ``wf_rst_sync``, ``wf_rst_level``,
        ``wf_clk_gate``, ``wf_sram_512x64``
@@ -434,11 +437,17 @@ the resets are timed inputs.
 Resets
 ------
 
-``rst_core_n`` is asynchronous. It has a reset synchronizer at the top and one
-inside each partition (asynchronous assert, release after two clk_core edges,
-bypassed by ``scan_mode`` so that scan controls the reset from the pin).
-Partitions may leave reset a cycle apart from each other and from the top,
-and the distribution respects each partition's ``in_ready``.
+``rst_core_n`` is asynchronous. Every reset synchronizer takes it from the pin
+(asynchronous assert, release after two clk_core edges, bypassed by
+``scan_mode`` so that scan controls the reset from the pin). Each partition has
+its own. At the top, the core side of the transfer engine at the west end, the
+centre of the distribution, the centre of the merge, and each group of bus
+stages above or below a partition have one each, placed with the logic they
+reset, so that no synchronized reset runs along the 7.3 mm strip. A single
+synchronizer at the west end missed recovery by 0.83 ns in the first routed
+top. Partitions and stage groups may leave reset a cycle apart. Nothing enters
+the buses until the reload after the reset has finished, and the distribution
+respects each partition's ``in_ready``.
 
 ``rst_fabric_n`` is the AHB HRESETn. The system releases it synchronously to
 clk_fabric, so it resets the fabric flops directly and is timed against
@@ -533,12 +542,14 @@ Scan and clock gating
 Every flop is a scan flop, and the SRAMs are not scanned. Chains stay within
 one clock domain, so no lockup latch is needed. Each partition has four
 chains that enter on its south edge at the west corner and leave at the east
-corner. The top has five chains. Each of the four core chains takes part of
-the top's core flops and then passes through P0 to P3, and the chains return
-to the west edge along the south band. The fifth chain holds the fabric flops.
-No chain ends on the first stage of a synchronizer. The RTL ties ``scan_out``
-to 0 and leaves ``scan_in`` unused. The flow stitches the chains after global
-placement, in the order of the placed flops.
+corner. The top has five chains. Each of the four core chains enters P0 from
+``scan_in`` on the west edge, passes through P0 to P3, and then takes a
+quarter of the top's core flops on its way back to ``scan_out`` on the west
+edge. The RTL makes the links between the partitions, so the partitions' scan
+inputs are the same in the RTL and the netlist. The fifth chain holds the
+fabric flops. No chain ends on the first stage of a synchronizer. The RTL
+ties the top's and the partition's ``scan_out`` to 0. The flow stitches the
+top's own flops after global placement, in the order of the placed flops.
 
 Register banks that share an enable are clock gated through ``wf_clk_gate``.
 These are the sample file, the residual file, the projection table, the order
@@ -726,6 +737,16 @@ synchronizer within the top's 4.0 ns share. From the west edge its path to
 The rows keep a halo of 20 um beside each partition and one row along the
 bands, and the flow's macro placer gets no halo. Global placement runs at a
 target density of 0.4 (runs/004).
+
+Each bus stage, with the logic that drives only its registers and the reset
+synchronizer of its group, is drawn into a region of its band over the
+partition pin that it serves, or midway for a pass stage, and global
+placement is refined once with the regions in place (runs/008). The regions
+are then removed. Clock, repair and hold buffers join no region, and with the
+regions kept they were pushed out of the band centre, 400 um from their loads
+(runs/010). The buffers that join the bands across a channel and the buffer
+trees of the long nets are kept from later repair, which would otherwise join
+their loads back to one net drawn straight over a partition.
 
 Partitions route their signals on Metal1 to Metal5 and give those layers up
 over their area, so top-level traffic along the strip runs in the bands on
