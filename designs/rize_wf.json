@@ -66,7 +66,8 @@
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=enable_toggle",
-      "+test=line_errors"
+      "+test=line_errors",
+      "+test=short_core_reset"
     ],
     "seconds": 40
   },

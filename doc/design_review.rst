@@ -16,6 +16,7 @@ and each fix is part of the current design.
 .. |fabric_reset| replace:: ``test=fabric_reset``
 .. |enable_toggle| replace:: ``test=enable_toggle``
 .. |line_errors| replace:: ``test=line_errors``
+.. |short_core_reset| replace:: ``test=short_core_reset``
 
 .. list-table::
    :header-rows: 1
@@ -221,10 +222,14 @@ changes held. These cases did not.
        toggle's reset is seen as an event, so ERROR.MARKER is set with no
        error at the input.
      - medium
-     - Open. Keep events ignored for three fabric cycles after CORE_RESET
-       falls (a counter restarted while it is 1), or stretch the level.
-     - not built, listed as open. The test is a 10 ns core reset swept
-       over the clk_fabric phase, expecting ERROR = 0.
+     - Events are ignored for three fabric cycles after CORE_RESET falls,
+       counted by a counter that restarts while it is 1. In simulation the
+       toggles' change arrived in the last ignored cycle of the old window,
+       so ERROR stayed 0 but with no margin. The same run showed
+       ``bf_ready`` at 1 for about four core cycles after the pulse, since
+       the core left reset before the fabric dropped RUN. The core now takes
+       RUN = 1 only once it has seen RUN = 0 after its own reset.
+     - |short_core_reset|
    * - S3
      - The specification claimed that the direction buses take 35 nets off
        every cut west of the input register. Between the stage above P1
@@ -276,6 +281,11 @@ sign-off.
      - a marker error mid-line, beam 3 in place of beam 2 in the last gate,
        stray samples outside a line, and a line cut short by a new line
        start
+   * - |short_core_reset|
+     - 40 core resets of 10 ns, started 0.5 ns apart over the clk_fabric
+       period, each after a line start and a sample that raises MARKER and
+       BEAM_ORDER, with ERROR read as 0 after each reload and ``bf_ready``
+       held at 0 until the reload is over, then two lines at N = 8
 
 The flow runs that cover findings are these.
 

@@ -445,7 +445,7 @@ cleared by writing 1 to it. Writing 0 has no effect. The core passes each kind
 of event to clk_fabric as a toggle that changes at most once every 8 core
 cycles, so events of one kind within 8 core cycles count as one. That is
 enough, since the bit is sticky. Events are ignored while CORE_RESET is 1 and
-in the fabric cycle after it falls, and for the first 7 fabric cycles after a
+for 3 fabric cycles after it falls, and for the first 7 fabric cycles after a
 fabric reset. An event in the same cycle as a write of 1 to its bit leaves the
 bit set.
 
@@ -487,9 +487,10 @@ register to the reload.
 
 When CORE_RESET falls after the release, all pending bits are set and the
 engine reloads the whole configuration from the fabric registers. ``bf_ready``
-stays 0 until RUN has risen and reached the core. The first line processed
-after the reset is the next one to start after that, and the receiver finds
-its first beat by ``res_first``.
+stays 0 until RUN has risen and reached the core. This holds for a reset of
+any length, because after its reset the core takes RUN = 1 only once it has
+seen RUN = 0. The first line processed after the reset is the next one to
+start after that, and the receiver finds its first beat by ``res_first``.
 
 Fabric reset alone
 ------------------

@@ -503,9 +503,16 @@ pending.
 The ENABLE level sent to the core is CTRL.ENABLE while no bit is pending, the
 engine is idle and the core-reset level is 0, and 0 otherwise. It is
 registered in clk_fabric and crosses through a two-flop synchronizer, and the
-core also forces it to 0 while the fabric-reset level is 1. The core therefore
-cannot start on an old configuration, however the writes, the resets and
-ENABLE are ordered.
+core also forces it to 0 while the fabric-reset level is 1.
+
+A core reset shorter than the fabric's view of it can end before the fabric
+has dropped the level, and the core would then run for a few cycles on its
+reset values. After its own reset the core therefore ignores the level until
+it has seen it at 0, and the synchronizer resets to 1 so that its own reset
+value is not taken for that 0. The reload after every core reset holds the
+level at 0 for microseconds, so the core always sees it. The core cannot
+start on an old configuration, however the writes, the resets and ENABLE are
+ordered.
 
 The core idle level is the AND of the four ``sts_idle`` outputs, the
 distribution's idle (no sample held, no line in progress, no commit waiting,
@@ -532,8 +539,20 @@ An error toggle changes at most once every 8 core cycles, so that clk_fabric
 sees every change, and events of one kind within those 8 cycles merge into one
 change. The fabric side ignores toggle changes while the core is in reset,
 because the core reset clears the toggles, and while its own synchronizers
-refill after a fabric reset. The rules as seen at the ERROR register are given
-in the Rize-WF interface, Error events.
+refill after a fabric reset.
+
+The clearing of the toggles must not reach ERROR after a short core reset
+either. The core-reset level falls on the third fabric edge after the release
+at the earliest. The toggles are cleared while ``rst_core_n`` is low, or up to
+one fabric cycle after it rises when the pulse is shorter than the delay of
+the core's reset tree. That change then passes the two synchronizer flops and
+the change flop, one edge later if the first flop goes metastable, so the
+last cycle in which it can show as an event starts on the fifth edge after the
+release. Events are therefore ignored for three fabric cycles after the level
+falls, counted by a 2-bit counter that restarts while the level is 1. With
+only the one cycle after the fall, the change from toggles cleared during a
+10 ns pulse arrived in the last ignored cycle, with no margin. The rules as
+seen at the ERROR register are given in the Rize-WF interface, Error events.
 
 
 Scan and clock gating

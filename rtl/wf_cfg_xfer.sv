@@ -176,6 +176,7 @@ module wf_cfg_xfer
   logic beam_order_seen;
   logic beam_order_change;
   logic [2:0] settle_fabric;
+  logic [1:0] settle_core_reset;
   logic events_allowed;
 
   wf_sync2 u_marker_sync (.clk(clk_fabric), .rst_n(rst_fabric_n), .d(marker_toggle), .q(marker_sync));
@@ -188,6 +189,7 @@ module wf_cfg_xfer
       beam_order_seen <= 1'b0;
       beam_order_change <= 1'b0;
       settle_fabric <= '0;
+      settle_core_reset <= '0;
     end else begin
       marker_seen <= marker_sync;
       marker_change <= marker_sync ^ marker_seen;
@@ -196,12 +198,20 @@ module wf_cfg_xfer
       if (settle_fabric != '1) begin
         settle_fabric <= settle_fabric + 3'd1;
       end
+      if (core_in_reset) begin
+        settle_core_reset <= '0;
+      end else if (settle_core_reset != '1) begin
+        settle_core_reset <= settle_core_reset + 2'd1;
+      end
     end
   end
 
   // A core reset clears the toggles and a fabric reset restarts their synchronizers, so changes
-  // are ignored until the synchronizers have settled and while the core is held in reset.
-  assign events_allowed = (settle_fabric == '1) && !core_in_reset && !core_in_reset_last;
+  // are ignored while the core is in reset and until the synchronizers have settled. The toggles'
+  // reset can land up to a fabric cycle after rst_core_n rises, and its change then passes two
+  // synchronizer flops and the change flop, one edge later if metastable, so events wait three
+  // cycles after the core-reset level falls.
+  assign events_allowed = (settle_fabric == '1) && (settle_core_reset == '1) && !core_in_reset;
   assign marker_event = marker_change && events_allowed;
   assign beam_order_event = beam_order_change && events_allowed;
 
@@ -228,10 +238,25 @@ module wf_cfg_xfer
     .other_in_reset(fabric_in_reset)
   );
 
-  wf_sync2 u_run_sync (.clk(clk_core), .rst_n(core_rst_n), .d(run_fabric), .q(run_sync));
   wf_sync2 u_request_sync (.clk(clk_core), .rst_n(core_rst_n), .d(request), .q(request_sync));
 
-  assign run = run_sync && !fabric_in_reset;
+  // ENABLE AFTER A CORE RESET
+  logic run_armed;
+
+  // A core reset shorter than the fabric's view of it ends before the fabric drops RUN, and the
+  // core would then take input on reset-value settings. RUN is believed only once it has been
+  // seen low, which the reload after every core reset ensures, so its synchronizer resets to 1.
+  wf_sync2 #(.RESET_VALUE(1'b1)) u_run_sync (.clk(clk_core), .rst_n(core_rst_n), .d(run_fabric), .q(run_sync));
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      run_armed <= 1'b0;
+    end else if (!run_sync) begin
+      run_armed <= 1'b1;
+    end
+  end
+
+  assign run = run_sync && run_armed && !fabric_in_reset;
 
   // STATUS RETURN
   logic [BEAMS-1:0] status_chain;

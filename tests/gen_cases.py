@@ -24,6 +24,10 @@ EVENT_CONFIG_WHILE_ENABLED = 5
 # Segment end hooks
 HOOK_NONE = 0
 HOOK_CONFIG_WHILE_BUSY = 1
+HOOK_SHORT_CORE_RESETS = 2
+
+# Short core resets, one after each error pair, spread evenly over the clk_fabric period
+SHORT_RESET_STEPS = 40
 
 KEEP_CONFIG = 0xFFFF
 NO_EVENT = 0xFFFFFFFF
@@ -249,7 +253,7 @@ class Case:
         for result in self.results:
             orders[result.order_count] += 1
             blood += result.blood
-        return "%-14s samples %6d lines %2d segments %d m %s blood %d dropped %s" % (
+        return "%-16s samples %6d lines %2d segments %d m %s blood %d dropped %s" % (
             self.name, len(self.samples), len(self.beats) // model.BEATS_PER_LINE, len(self.segments),
             orders, blood, [reason for _, reason in self.dropped])
 
@@ -407,10 +411,33 @@ def line_errors(rng):
     return case
 
 
+def short_core_reset(rng):
+    case = Case("short_core_reset")
+    config = standard_config(8)
+    case.begin_segment(case.add_config(config))
+    case.add_line(config, tissue_source(), rng)
+    case.end_segment()
+
+    # Error pairs: a line start, then beam 2 without the gate marker, which raises both errors
+    case.begin_segment(KEEP_CONFIG, hook=HOOK_SHORT_CORE_RESETS)
+    for _ in range(SHORT_RESET_STEPS):
+        start = model.Sample(0, 1, 1, rng.randint(-2000, 2000), rng.randint(-2000, 2000))
+        wrong = model.Sample(2, 0, 1, rng.randint(-2000, 2000), rng.randint(-2000, 2000))
+        case.add_samples([start, wrong])
+    case.end_segment()
+
+    case.begin_segment(KEEP_CONFIG)
+    for _ in range(2):
+        case.add_line(config, tissue_source(), rng)
+    case.end_segment()
+    return case
+
+
 def main():
     rng = random.Random(SEED)
     cases = [workload(rng), odd_length(rng), order_switch(rng), stalls(rng), registers(rng),
-             core_reset(rng), fabric_reset(rng), enable_toggle(rng), line_errors(rng)]
+             core_reset(rng), fabric_reset(rng), enable_toggle(rng), line_errors(rng),
+             short_core_reset(rng)]
     for case in cases:
         case.evaluate()
         if case.name == "order_switch":
