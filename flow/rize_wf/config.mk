@@ -117,6 +117,9 @@ export POST_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/report_timing.tcl
 # nine tracks after repair, so global routing goes on and leaves that to the
 # detailed router.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# Detailed routing can detour a net far round the crowded bands, so slew, load
+# and timing are repaired once more on the extracted routes.
+export POST_DETAIL_ROUTE_TCL = $(COMMON_FLOW)/route_eco.tcl
 # Plain fill cells only, since the decap cells break rule M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 

@@ -1,0 +1,100 @@
+# REPAIR ON THE ROUTED WIRES
+# Repair before routing sees estimated wires. Where the router detours a net
+# round a crowded spot, its slew, load or timing can fail on the real wires,
+# as a 650 um net of the top routed over 6 mm did. Here the routed design is
+# extracted, repaired, and the nets that changed are routed again. A design
+# with nothing to repair is left as it is.
+
+set block [ord::get_db_block]
+set eco_spef $::env(RESULTS_DIR)/5_2_route_eco.spef
+set eco_setup_margin 0.05
+set eco_hold_margin 0.02
+
+proc eco_extract { spef } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef $spef
+}
+
+proc eco_misses { setup_margin hold_margin } {
+  set misses [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+    + [sta::max_fanout_violation_count] }]
+  if { [sta::worst_slack_cmd max] < $setup_margin * 1e-9 } {
+    incr misses
+  }
+  if { [sta::worst_slack_cmd min] < $hold_margin * 1e-9 } {
+    incr misses
+  }
+  return $misses
+}
+
+proc eco_report { label } {
+  puts [format "route eco, %s: %d slew, %d capacitance, %d fanout misses, setup %.3f ns, hold %.3f ns" \
+    $label [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+    [sta::max_fanout_violation_count] [expr { [sta::worst_slack_cmd max] * 1e9 }] \
+    [expr { [sta::worst_slack_cmd min] * 1e9 }]]
+}
+
+# Pins and places of each signal net, to find the nets that the repair touched
+proc eco_net_signatures { block } {
+  set signatures [dict create]
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "SIGNAL" } {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[[$inst getMaster] getName]"
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+set_propagated_clock [all_clocks]
+eco_extract $eco_spef
+eco_report "routed"
+
+if { [eco_misses $eco_setup_margin $eco_hold_margin] == 0 } {
+  puts "route eco: nothing to repair"
+  file delete $eco_spef
+  return
+}
+
+set before [eco_net_signatures $block]
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
+detailed_placement
+check_placement
+
+# Nets that are new, lost or gained a pin, or have a pin that moved or changed
+# cell lose their wires and are routed again
+set after [eco_net_signatures $block]
+set rerouted 0
+dict for {name pins} $after {
+  if { [dict exists $before $name] && [dict get $before $name] eq $pins } {
+    continue
+  }
+  set wire [[$block findNet $name] getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts "route eco: $rerouted nets routed again"
+
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -droute_end_iter 64 -verbose 1
+if { [check_antennas] } {
+  repair_antennas
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
+
+eco_extract $eco_spef
+eco_report "after the eco"
+file delete $eco_spef
