@@ -103,11 +103,18 @@ wf_beam-route: wf_beam-grt
 # The final DEF and GDS go where the sign-off configuration reads them
 WF_BEAM_FINAL ?= $(CURDIR)/build/wf_beam/final
 
+# The flow merges the GDS again on every call, with new dates inside, so the
+# final files are replaced only when the layout itself has changed. A signed
+# off GDS then keeps its checksum.
 wf_beam-final: wf_beam-route
 	$(WF_BEAM_FLOW) finish
 	@mkdir -p $(WF_BEAM_FINAL)
-	cp $(WF_BEAM_RESULTS)/6_final.def $(WF_BEAM_FINAL)/wf_beam.def
-	cp $(WF_BEAM_RESULTS)/6_final.gds $(WF_BEAM_FINAL)/wf_beam.gds
+	@if cmp -s $(WF_BEAM_RESULTS)/6_final.def $(WF_BEAM_FINAL)/wf_beam.def && test -s $(WF_BEAM_FINAL)/wf_beam.gds; then \
+	  echo "wf_beam: final layout unchanged, $(WF_BEAM_FINAL) kept"; \
+	else \
+	  cp $(WF_BEAM_RESULTS)/6_final.def $(WF_BEAM_FINAL)/wf_beam.def && \
+	  cp $(WF_BEAM_RESULTS)/6_final.gds $(WF_BEAM_FINAL)/wf_beam.gds; \
+	fi
 
 # Global placement is judged from its DEF, since the viewer cannot read the
 # router's database
@@ -175,7 +182,9 @@ wf_beam-views-write:
 	$(call wf_beam_view,slow,slow,wf_beam_slow.lib)
 	$(call wf_beam_view,typ,typ,wf_beam_typ.lib)
 	$(call wf_beam_view,fast,fast,wf_beam_fast.lib)
-	@if [ "$(WF_BEAM_VIEW_SOURCE)" = 6_final ]; then cp $(WF_BEAM_RESULTS)/6_final.gds $(WF_BEAM_VIEWS)/wf_beam.gds; fi
+	@if [ "$(WF_BEAM_VIEW_SOURCE)" = 6_final ] && ! cmp -s $(WF_BEAM_FINAL)/wf_beam.gds $(WF_BEAM_VIEWS)/wf_beam.gds; then \
+	  cp $(WF_BEAM_FINAL)/wf_beam.gds $(WF_BEAM_VIEWS)/wf_beam.gds; \
+	fi
 	@for view in wf_beam.lef wf_beam_slow.lib wf_beam_typ.lib wf_beam_fast.lib; do \
 	  test -s $(WF_BEAM_VIEWS)/$$view || { echo "wf_beam-views: $$view was not written"; exit 1; }; \
 	done

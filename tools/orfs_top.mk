@@ -100,7 +100,10 @@ rize_wf-route: rize_wf-grt
 
 # FINAL LAYOUT
 # The final DEF and GDS go where the sign-off configuration reads them. The
-# GDS takes the partition's own layout in, so it must be there.
+# GDS takes the partition's own layout in, so it must be there. The flow
+# merges the GDS again on every call, with new dates inside, so the final
+# files are replaced only when the top's layout or the partition's GDS has
+# changed.
 RIZE_WF_FINAL ?= $(CURDIR)/build/rize_wf/final
 
 rize_wf-final: rize_wf-route
@@ -108,8 +111,15 @@ rize_wf-final: rize_wf-route
 	  { echo "rize_wf: no partition GDS at $(WF_BEAM_VIEWS)/wf_beam.gds to merge"; exit 1; }
 	$(RIZE_WF_FLOW) finish
 	@mkdir -p $(RIZE_WF_FINAL)
-	cp $(RIZE_WF_RESULTS)/6_final.def $(RIZE_WF_FINAL)/rize_wf.def
-	cp $(RIZE_WF_RESULTS)/6_final.gds $(RIZE_WF_FINAL)/rize_wf.gds
+	@partition=$$(sha256sum < $(WF_BEAM_VIEWS)/wf_beam.gds); \
+	if cmp -s $(RIZE_WF_RESULTS)/6_final.def $(RIZE_WF_FINAL)/rize_wf.def && test -s $(RIZE_WF_FINAL)/rize_wf.gds \
+	  && [ "$$partition" = "$$(cat $(RIZE_WF_FINAL)/partition_gds.sha256 2>/dev/null)" ]; then \
+	  echo "rize_wf: final layout unchanged, $(RIZE_WF_FINAL) kept"; \
+	else \
+	  cp $(RIZE_WF_RESULTS)/6_final.def $(RIZE_WF_FINAL)/rize_wf.def && \
+	  cp $(RIZE_WF_RESULTS)/6_final.gds $(RIZE_WF_FINAL)/rize_wf.gds && \
+	  echo "$$partition" > $(RIZE_WF_FINAL)/partition_gds.sha256; \
+	fi
 
 # VIEWS
 # The top's abstract and one Liberty view per corner for chip integration,
