@@ -65,6 +65,10 @@ if { [eco_misses $eco_setup_margin $eco_hold_margin] == 0 } {
 
 set before [eco_net_signatures $block]
 
+# The route step sets no cell list of its own, and hold repair took a delay
+# cell without it
+set_dont_use $::env(DONT_USE_CELLS)
+
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
