@@ -151,8 +151,8 @@ and each fix is part of the current design.
 
 Three later changes to the architecture came from layout runs and from the
 register block's own design. They are kept in the same form below. Together
-with C1 to C4 they were read again by a reviewer who had no part in them,
-whose findings follow this table.
+with C1 to C4 they were read again in a second review of the RTL against the
+plan, whose findings follow this table.
 
 .. list-table::
    :header-rows: 1
