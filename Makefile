@@ -49,7 +49,7 @@ include tools/synth.mk
 synth: $(addsuffix -synth,$(LEVELS))
 
 # TESTS
-TEST_CHECKS ?= lock,design,bench,mutants
+TEST_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_CORES ?= 6
 
 test: $(addsuffix -test,$(LEVELS))
