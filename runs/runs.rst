@@ -26,4 +26,6 @@ run  id                   level    stage reached              WNS (ns)  TNS (ns)
 008  008_top_bus_stages   rize_wf  GDS                        -0.831    -24.0     -0.006     1,102     0    311,084     23.1%        0ac8c272f8b0
 009  009_top_signoff      rize_wf  sign-off                   -0.831    -24.0     -0.006     n/a       0    314,540     23.1%        0ac8c272f8b0
 010  010_top_closure      rize_wf  GDS                        +0.364    0         +0.047     582       n/a  321,688     23.8%        035691eb1f4c
+011  011_final_signoff    wf_beam  sign-off                   +0.790    0         +0.046     53        0    1,270,265   49.2%        c63a1d525d8e
+011  011_final_signoff    rize_wf  sign-off                   +0.475    0         +0.062     697       0    317,894     23.6%        62bd42fa7d59
 ===  ===================  =======  =========================  ========  ========  =========  ========  ===  ==========  ===========  ============
