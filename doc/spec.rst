@@ -680,6 +680,30 @@ The pitch, the channel and the band height were settled over runs/001 to
 runs/003. At 13-row bands the north band overflowed, and the 15-row bands
 made the partition shorter and wider at the same core area.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit b919609. From here on an RTL change needs a reason
+from a report, a review or a failing test, written in its commit.
+
+The frozen partition synthesizes to 38,038 cells, within 0.1% of the first
+synthesis, so the outline above stands. Measured on the routed partition
+(run 011), the standard cells take 669,855 um2 after scan, the clock tree and
+repair, 20.5% over synthesis against the 31.1% that the outline allows (the
+scan flops and 18%), and cells and SRAMs fill 49.2% of the core. The top's
+cells fill 23.6% of the core outside the partitions. The frozen outline is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Outline
+     - Size
+   * - partition
+     - 1,741.92 x 1,504.44 um (2.62 mm2), core 1,732.32 x 1,489.32 um
+   * - die
+     - 7,314.24 x 1,625.40 um (11.89 mm2), 4.5000:1
+
 Inside a partition
 ------------------
 
@@ -857,7 +881,10 @@ the top's.
 The skew left between a top register and a partition register on a boundary
 path must stay within 0.2 ns at the slow corner and 0.1 ns at the fast corner.
 Half of it is the spread of the partition's tree about its mean, and half
-is the top tree's skew. The top has not yet been through its clock tree.
+is the top tree's skew. The routed block reads 0.331 ns at the slow corner
+and 0.213 ns at the fast one (run 011, flat timing), over both budgets, while
+flat setup and hold still pass with +0.448 ns and +0.039 ns. The budget is not
+met and is listed as open.
 
 Hold buffers
 ------------

@@ -1,0 +1,13 @@
+Figures
+=======
+
+These pictures are generated and committed as written. ``make rize_wf-picture`` and
+``make wf_beam-picture`` write them to ``build/rize_wf/layout/final.png`` and
+``build/wf_beam/layout/final.png`` from each level's final DEF, with ``flow/common/picture.tcl``.
+
+=====================  ========================================================
+File                   Layout
+=====================  ========================================================
+``rize_wf_final.png``  the routed top of run 011, partitions drawn as abstracts
+``wf_beam_final.png``  the routed partition of run 011
+=====================  ========================================================
