@@ -53,5 +53,15 @@ corner and 0.1 ns at the fast one. The flat run reads 0.331 ns and 0.213 ns, wor
 ``scan_out[2]``, and the skew script reports it without judging it. Flat setup and hold still
 pass with the figures above.
 
-Not run: the kit's extra DRC rules and the density check at the top, which the configuration
-leaves to the release run.
+A run of each level with the release bars (``--release``, into a folder of its own) then passed
+as well, the partition in 21 minutes and the top in 18, with every figure equal to the recorded
+ones::
+
+   SIGNOFF PASS wf_beam: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+   SIGNOFF PASS rize_wf: 31 passed; not applicable: frozen, rebuilt, faults
+
+Not run: the kit's extra DRC rules and the density check, at either level. The command leaves
+them out of any design of over 10,000 cells, at a release as well::
+
+   note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   note: density was not checked

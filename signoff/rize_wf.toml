@@ -93,7 +93,7 @@ what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "AHB-Lite SEQ and NONSEQ transfers are served alike, since every register access is a single word, so only htrans[1] is decoded"
 
-# The die is over 12 mm2 with the four partitions merged in; the kit's extra rules run on one core
-# and are left to the release run, as the sign-off command does at a release.
+# The die is over 12 mm2, and the kit's extra rules run on one core. The command leaves them out of
+# any design of over 10,000 cells, at a release as well, so they are not run at either level.
 [decks]
 extra_rules = false

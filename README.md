@@ -18,8 +18,9 @@ is 7,314.24 x 1,625.40 um (11.89 mm2), and the partition 1,741.92 x 1,504.44 um.
 
 ## Targets and results
 
-Both levels were built from commit f87e858 and signed off in run 011 (`runs/011_final_signoff.rst`).
-Figures are the sign-off command's, on extracted parasitics, unless a project script is named.
+Both levels were built from commit f87e858 and signed off in run 011 (`runs/011_final_signoff.rst`),
+also with the release bars (`--release`). Figures are the sign-off command's, on extracted
+parasitics, unless a project script is named.
 
 | Target | Limit | Partition `wf_beam` | Top `rize_wf` | Run |
 |---|---|---|---|---|
@@ -29,7 +30,7 @@ Figures are the sign-off command's, on extracted parasitics, unless a project sc
 | Sustained input rate | at least 0.995 samples a cycle | 0.9999 (24,576 samples in 24,578 cycles) | | 011, bench `test=workload` |
 | Gate latency, N = 16, two MACs | at most 90 cycles | asserted in every bench run | | 011 |
 | Static IR drop | 1.2% partition, 0.8% top | 0.068% | 0.070% | 011 |
-| DRC, LVS, router violations | clean | 0, pass, 0 | 0, pass, 0 (extra rules at release only) | 011 |
+| DRC, LVS, router violations | clean | 0, pass, 0 | 0, pass, 0 | 011, without the extra rules and density |
 | Clock slew at typical | at most 150 ps | 67.7 ps | 68.4 ps | 011 |
 | Partition utilization | 52% | 49.2% placed and routed | | 011, project script |
 | Channel between partitions | at most 40 um | | 32.16 um | 011, project script |
@@ -62,8 +63,8 @@ Open:
   whole block still meets setup and hold (run 011).
 - Case S1 of the second review: after a core reset or a dropped line, the result link has no mark
   that tells the receiver which line it is on (Rize-WF design review, S1). It is not built.
-- The kit's extra DRC rules and the density check are left out of the top's sign-off, where they
-  run on one core over 12 mm2, and are run only by the release run (`--release`).
+- The kit's extra DRC rules and the density check have not been run at either level. The sign-off
+  command leaves them out of any design of over 10,000 cells, at a release as well (run 011).
 - The partition's global routing ends 53 tracks over the adjusted capacity at the mouth of the
   south SRAM channel, with free tracks on every edge, and detailed routing was started anyway. It
   ends with no violations (runs/006).
