@@ -114,9 +114,11 @@ and each fix is part of the current design.
      - The top's tree builder takes each partition clock pin as a sink with
        the partition's insertion delay for each corner. The skew left over is
        budgeted in the specification.
-     - flat timing script after the top's clock tree, and the top's
-       hold-buffer share after repair. Neither has run, since the top has
-       not yet been through its clock tree.
+     - flat timing script on the routed block (run 011): +0.448 ns setup
+       and +0.039 ns hold, with 21 hold misses before the top's repair and
+       none on a path between the levels. The top's hold buffers take 1.95%
+       of its cell area. The boundary skew is 0.331 ns at the slow corner,
+       over the specification's 0.2 ns, and stays open.
    * - C1
      - No partition port carried the commit or drop decision. With beam 3 in
        place of beam 2 in the last gate, the beams could hold different lines
@@ -303,6 +305,7 @@ The flow runs that cover findings are these.
        routing layers and scan flops
    * - flat timing (``make flat-timing``)
      - setup and hold across the hierarchy in both modes at the slow and fast
-       corners. It is built and has not yet run on a routed design.
+       corners, on the routed levels and on the top before its hold repair
+       (run 011)
    * - four-state reset check (``make reset-check``)
      - no control output is unknown after reset, in the RTL and the netlists
