@@ -50,8 +50,11 @@ of hold, against +0.475 and +0.062 at the top alone and +0.790 and +0.046 in the
 Not met: the specification's budget for the skew between a top register and a partition
 register on a boundary path (Rize-WF specification, Hierarchy clock balance), 0.2 ns at the slow
 corner and 0.1 ns at the fast one. The flat run reads 0.331 ns and 0.213 ns, worst at P3's
-``scan_out[2]``, and the skew script reports it without judging it. Flat setup and hold still
-pass with the figures above.
+``scan_out[2]``, and the skew script reports it without judging it. Counting only the functional
+partition pins, the worst is 0.301 ns at P3's ``out_data[15]``, and 141 of 453 pins are over the
+slow budget and 134 over the fast one (read from the same run's register tables). The top's tree
+alone spreads its registers by 0.50 ns, against the 0.25 ns bound given to the tree builder.
+Flat setup and hold still pass with the figures above.
 
 A run of each level with the release bars (``--release``, into a folder of its own) then passed
 as well, the partition in 21 minutes and the top in 18, with every figure equal to the recorded
