@@ -54,7 +54,11 @@ corner and 0.1 ns at the fast one. The flat run reads 0.331 ns and 0.213 ns, wor
 partition pins, the worst is 0.301 ns at P3's ``out_data[15]``, and 141 of 453 pins are over the
 slow budget and 134 over the fast one (read from the same run's register tables). The top's tree
 alone spreads its registers by 0.50 ns, against the 0.25 ns bound given to the tree builder.
-Flat setup and hold still pass with the figures above.
+Flat setup and hold still pass with the figures above. A trial top with the tree builder's skew
+bound at 0.1 ns in place of 0.25 ns read 0.45 ns of skew at the top's registers against 0.50,
+took 1,411 hold buffers against 822 and failed sign-off's electrical check, so it was dropped.
+Rebuilt with the bound of 0.25 ns, the top's final DEF came out byte for byte the same as the one
+signed off.
 
 A run of each level with the release bars (``--release``, into a folder of its own) then passed
 as well, the partition in 21 minutes and the top in 18, with every figure equal to the recorded
