@@ -2,7 +2,13 @@
 package wf_pkg;
 
   // PROCESSING SIZE
-  localparam int NUM_MACS = 2;            // projection MACs per partition, 1 to 3
+  // Projection MACs per partition, 1 to 3. The built design has one; a simulation may elaborate
+  // another count with the define WF_NUM_MACS.
+`ifdef WF_NUM_MACS
+  localparam int NUM_MACS = `WF_NUM_MACS;
+`else
+  localparam int NUM_MACS = 1;
+`endif
 
   // ENSEMBLE AND LINE
   localparam int GATES = 128;
