@@ -73,7 +73,9 @@ RIZE_WF_START_OVER = rm -rf $(RIZE_WF_WORK)/results $(RIZE_WF_WORK)/logs $(RIZE_
   cp $(RIZE_WF_NETLIST) $(RIZE_WF_RESULTS)/1_2_yosys.v && cp $(RIZE_WF_SDC) $(RIZE_WF_RESULTS)/1_2_yosys.sdc
 rize_wf_clean = $(RIZE_WF_FLOW) $(1) > /dev/null
 
-rize_wf-netlist:
+# The synthesized top is a prerequisite, so that a change in the RTL, the
+# constraints, the cell list or the partition's timing view synthesizes it again.
+rize_wf-netlist: $(RIZE_WF_NETLIST)
 	@for file in $(RIZE_WF_INPUTS) $(RIZE_WF_CONFIG); do \
 	  test -s $$file || { echo "rize_wf: missing $$file"; exit 1; }; \
 	done
