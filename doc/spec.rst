@@ -617,8 +617,12 @@ Partition outline
 
 The plan estimated 340,000 um2 of cells per partition and an outline of
 1,440 x 1,260 um. The first synthesis (runs/000) gave about twice that cell
-area, and the outline was derived again from it. The core holds the cells
-and the four SRAMs at 52% utilization.
+area at two MACs, and the outline was derived from it with 18% allowed for
+the clock tree and repair. The routed partition of run 011 then filled 49.2%
+of that core, since the tree and repair added 6.7% over the scan netlist, not
+18%. With one MAC the outline was derived again from the one-MAC synthesis
+with the growth of run 011, so that the routed partition holds the cells and
+the four SRAMs at 52% utilization.
 
 .. list-table::
    :header-rows: 1
@@ -628,14 +632,16 @@ and the four SRAMs at 52% utilization.
      - Area (um2)
    * - SRAMs, 4 x 784.48 x 191.34 um
      - 600,410
-   * - standard cells after synthesis, 38,075 cells (runs/000)
-     - 556,065
-   * - scan flops in place of the 4,922 flops
-     - 71,618
-   * - clock tree and repair, 18% of the above
-     - 112,982
-   * - core, (740,665 + 600,410) / 0.52
-     - 2,578,991
+   * - standard cells after synthesis at one MAC, 28,277 cells
+     - 456,530
+   * - scan flops in place of the 4,508 flops, 14.55 um2 more each
+       (run 011: 71,618 um2 for 4,922 flops)
+     - 65,593
+   * - clock tree and repair, 6.7% of the scan netlist (run 011: 669,855 um2
+       routed from 627,683 um2)
+     - 35,081
+   * - core, (557,204 + 600,410) / 0.52
+     - 2,226,181
 
 The top joins its TopMetal1 supply stripes to the partition's end to end (see
 Power grid), so the partition width w plus one channel c must be a whole
@@ -646,12 +652,13 @@ of 15 rows and two rows of margin (120.96 um) high. With core margins of
 
    250.08 + 4w + 3c = 4.5 (h + 120.96)
 
-   (w - 9.6)(h - 15.12) = 2,578,991 um2
+   (w - 9.6)(h - 15.12) = 2,226,181 um2
 
-For c from 20 to 40 um this gives h = 1,500 to 1,507 um and w = 1,739 to
-1,746 um. On the site grid n = 24 comes closest to 4.5:1, with p = 73.92 um
-(154 sites) and c = 32.16 um, so w = 24p - c = 1,741.92 um, and h rounds up to
-398 rows (runs/003).
+For c from 20 to 40 um this gives h = 1,393 to 1,399 um and w = 1,618 to
+1,625 um, so w + c is 1,645 to 1,658 um. n = 22 and 23 keep the pitch
+between 70 and 78 um, where the 3 um stripes take about 8% of TopMetal1. On
+the site grid n = 23 with p = 72.00 um (150 sites) and c = 36.00 um gives
+4.5:1 exactly, with w = 23p - c = 1,620.00 um, and h rounds up to 366 rows.
 
 .. list-table::
    :header-rows: 1
@@ -662,23 +669,22 @@ For c from 20 to 40 um this gives h = 1,500 to 1,507 um and w = 1,739 to
      - As built
    * - partition outline
      - 1,440 x 1,260 um
-     - 1,741.92 x 1,504.44 um
+     - 1,620.00 x 1,398.60 um
    * - partition core
      - 1.81 mm2
-     - 1,732.32 x 1,489.32 um (2,579,996 um2)
+     - 1,610.40 x 1,383.48 um (2,227,956 um2)
    * - channel
      - 40 um
-     - 32.16 um
+     - 36.00 um
    * - band height
      - 50 um
      - 56.7 um (15 rows)
    * - die
      - 6,130 x 1,362 um
-     - 7,314.24 x 1,625.40 um (4.5000:1)
+     - 6,838.08 x 1,519.56 um (4.5000:1)
 
-The pitch, the channel and the band height were settled over runs/001 to
-runs/003. At 13-row bands the north band overflowed, and the 15-row bands
-made the partition shorter and wider at the same core area.
+The band height was settled over runs/001 to runs/003: at 13-row bands the
+north band overflowed.
 
 RTL freeze
 ----------
@@ -710,16 +716,25 @@ Inside a partition
 The four macros stand in one column against the east edge of the core, at
 its north end, as two face-to-face pairs. In each pair the upper macro is in
 R0 with its pins down and the lower one in MX with its pins up, and the pair
-shares a pin channel of 20 rows (75.6 um). The pairs are 2 rows apart. At 16
-rows the channel mouths overflowed in the global route estimate. Only the read
-data registers and ties at the SRAM pins belong in a channel, so a partial
-placement blockage caps its density at 40%.
+shares a pin channel of 24 rows (90.72 um). The pairs are 2 rows apart. Only
+the read data registers and ties at the SRAM pins belong in a channel, so a
+partial placement blockage caps its density at 40%.
 
-The column is 4 x 191.34 + 2 x 75.6 + 7.56 = 924.12 um high, which leaves
-565 um of logic band below it. West of the column a logic column of 938 um
+All of a pair's data, mask and address nets leave its channel through the
+west mouth, on Metal3 and on Metal5 over the macros. With 20-row channels the
+global route ended 53 tracks over at the south mouth in run 006, and 95 on
+the one-MAC outline, at both mouths; at 24 rows it ended with none.
+
+The column is 4 x 191.34 + 2 x 90.72 + 7.56 = 954.36 um high, which leaves
+429 um of logic band below it. West of the column a logic column of 816 um
 runs the full height. The few tracks between the column and the east edge are
 closed to Metal2 to Metal4, where the global route had sent read data on long
 detours.
+
+The placer's target density is 0.40, a little above the share of the core
+outside the macros that the cells fill at placement (about 0.32). At 0.55 the
+placer packed the logic into one dense mass at the centre and left rows along
+the west edge and under the SRAM column empty (run 011's picture).
 
 Macros block Metal1 to Metal4, and only Metal5 crosses them. North-south
 wiring therefore stays in the logic column. Ports enter the logic column from
@@ -765,14 +780,14 @@ The strip is laid out from west to east as follows.
 * The north band, 15 rows high, holds the input register at the north-centre
   pins (``bf_*``, ``clk_core``, ``rst_core_n``), the two distribution buses,
   the configuration broadcast pipeline and the status chain.
-* Partitions P0 to P3 follow in a row at a pitch of 1,774.08 um, from
+* Partitions P0 to P3 follow in a row at a pitch of 1,656.00 um, from
   x = 250.08 um, and P3 ends on the east edge of the die.
 * The south band, 15 rows high, holds the merge chains and the output register
   at the south-centre pins (``res_*``). The scan hops between partitions and
   the chain returns also run here, in shift mode only.
 
 The die centre, where the input and output registers stand, is at
-x = 3,657.12 um, above the east end of P1. ``rst_core_n`` enters beside
+x = 3,419.04 um, above the east end of P1. ``rst_core_n`` enters beside
 ``clk_core`` there, because its raw level must reach every partition's reset
 synchronizer within the top's 4.0 ns share. From the west edge its path to
 ``u_beam3`` (about 5.9 mm) missed that share.
@@ -933,9 +948,9 @@ Power grid
 ==========
 
 A partition has Metal1 rails along its rows and TopMetal1 stripes 3.0 um wide
-every 73.92 um, which are its supply pins. In partition coordinates VSS is at
-x = 20.88 + 73.92k um and VDD at x = 57.84 + 73.92k um, and every stripe
-reaches the north and south edges. The width plus the channel is 24 pitches,
+every 72.00 um, which are its supply pins. In partition coordinates VSS is at
+x = 18.00 + 72.00k um and VDD at x = 54.00 + 72.00k um, and every stripe
+reaches the north and south edges. The width plus the channel is 23 pitches,
 so the stripes of all four copies are in phase, and the top's stripe between
 two copies runs down the middle of the channel. The rails reach TopMetal1
 through via stacks.

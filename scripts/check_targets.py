@@ -10,12 +10,11 @@ import sys
 from collections import defaultdict
 
 # TARGETS
-# The specification's utilization is 52%. The SRAMs fill a fixed third of the
-# core, so every point of the band is standard-cell area: 3 points is about 16%
-# of the partition's cells, the growth that the clock tree and repair were
-# planned to add after the outline was fixed.
+# The specification's utilization is 52%, counted on the routed partition, and
+# the outline is derived from the synthesis with the growth that routed
+# partitions showed, so the routed figure must land within one point.
 UTILIZATION_PCT = 52.0
-UTILIZATION_BAND = 3.0
+UTILIZATION_BAND = 1.0
 CHANNEL_UM = 40.0
 HOLD_BUFFER_PCT = {'partition': 10.0, 'top': 8.0}
 HOLD_BUFFER_NAMES = 'hold[0-9]*'

@@ -34,12 +34,15 @@ export DONT_USE_CELLS = $(CELL_LIST_DONT_USE)
 export CLOCK_BUFFERS = $(CELL_LIST_CLOCK_BUFFERS)
 
 # FLOORPLAN
-# The outline holds the cells and the four SRAMs at 52% of the core area:
+# The outline holds the routed cells and the four SRAMs at 52% of the core
+# area, from the synthesis at one MAC and the growth that the last routed
+# partition showed (run 011: 556,065 um2 synthesized, 71,618 um2 of scan
+# flops, 669,855 um2 routed, so 6.7% over the scan netlist):
 #   SRAMs       4 x 784.48 x 191.34 um                 600,410 um2
-#   synthesis   38,071 cells                           556,065 um2
-#   scan        4,922 flops swapped for scan flops      71,618 um2
-#   growth      clock tree and repair, 18%             112,982 um2
-#   core        (740,665 + 600,410) / 0.52           2,578,991 um2
+#   synthesis   28,277 cells                           456,530 um2
+#   scan        4,508 flops at 14.55 um2 each           65,593 um2
+#   growth      6.7% of the scan netlist                35,081 um2
+#   core        (557,204 + 600,410) / 0.52           2,226,181 um2
 # The top joins its TopMetal1 supply stripes to the partition's end to end, so
 # the partition width w plus one channel c is a whole number n of supply
 # pitches p. The strip is a 250.08 um west end, four partitions and three
@@ -47,17 +50,17 @@ export CLOCK_BUFFERS = $(CELL_LIST_CLOCK_BUFFERS)
 # rows of margin (120.96 um) high, at 4.5:1:
 #   250.08 + 4 w + 3 c = 4.5 (h + 120.96)
 # With margins of 4.8 um (ten sites) east and west and 7.56 um (two rows)
-# north and south, (w - 9.6) (h - 15.12) = 2,578,991 um2. At c = 20 to 40 um
-# this gives h = 1,500 to 1,507 um and w = 1,739 to 1,746 um. n = 23 to 25
-# keeps the pitch between 70 and 78 um, and the 3 um stripes near 8% of
-# TopMetal1. On the site grid n = 24 comes closest to 4.5:1, with p = 73.92 um
-# (154 sites) and c = 32.16 um, so w = 24 p - c = 1,741.92 um, and h rounds up
-# to 398 rows:
-#   core    1,732.32 x 1,489.32 um = 2,579,996 um2
-#   strip   7,314.24 x 1,625.40 um, 4.50:1
-# The logic column west of the SRAM column is then 938 um wide.
-export DIE_AREA = 0 0 1741.92 1504.44
-export CORE_AREA = 4.8 7.56 1737.12 1496.88
+# north and south, (w - 9.6) (h - 15.12) = 2,226,181 um2. At c = 20 to 40 um
+# this gives h = 1,393 to 1,399 um and w = 1,618 to 1,625 um, so w + c is
+# 1,645 to 1,658 um. n = 22 and 23 keep the pitch between 70 and 78 um, and
+# the 3 um stripes near 8% of TopMetal1. On the site grid n = 23 with
+# p = 72.00 um (150 sites) and c = 36.00 um comes to 4.5:1 exactly, with
+# w = 23 p - c = 1,620.00 um and h rounded up to 366 rows:
+#   core    1,610.40 x 1,383.48 um = 2,227,956 um2
+#   strip   6,838.08 x 1,519.56 um, 4.50:1
+# The logic column west of the SRAM column is then 816 um wide.
+export DIE_AREA = 0 0 1620.00 1398.60
+export CORE_AREA = 4.8 7.56 1615.20 1391.04
 
 export MAKE_TRACKS = $(COMMON_FLOW)/tracks.tcl
 export FASTROUTE_TCL = $(COMMON_FLOW)/fastroute.tcl
@@ -79,7 +82,10 @@ export TAPCELL_TCL = $(WF_BEAM_FLOW)/rows.tcl
 export PDN_TCL = $(WF_BEAM_FLOW)/pdn.tcl
 
 # PLACEMENT
-export PLACE_DENSITY = 0.55
+# The cells fill about 0.32 of the core outside the macros at placement. At a
+# target density of 0.55 they formed one dense mass at the centre, with empty
+# rows along the west edge and under the SRAM column.
+export PLACE_DENSITY = 0.40
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(WF_BEAM_FLOW)/read_nets.tcl

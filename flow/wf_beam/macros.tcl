@@ -26,9 +26,10 @@ set master [[ord::get_db] findMaster $sram_master]
 set sram_width [$master getWidth]
 set sram_height [$master getHeight]
 
-# Pin channel of 20 rows (75.6 um) inside a pair, 2 rows between the pairs.
-# At 16 rows the channel mouths overflowed in the global route estimate.
-set channel [expr { 20 * $row_height }]
+# Pin channel of 24 rows (90.72 um) inside a pair, 2 rows between the pairs.
+# A pair's SRAM nets all leave through the channel's west mouth, which at 16
+# and 20 rows ended over capacity in the global route.
+set channel [expr { 24 * $row_height }]
 set gap [expr { 2 * $row_height }]
 
 # Column position, snapped to the site and row grid of the core

@@ -11,19 +11,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # TopMetal1 stripes are the partition's supply pins, and the top's stripes in
 # the bands meet them end to end, so they run to the north and south edges.
-# The pitch of 73.92 um is set with the outline: the width of 1,741.92 um
-# plus the 32.16 um channel is 24 pitches, so all four copies sit on one
-# pitch. VSS and VDD alternate every 36.96 um from x = 20.88 um, an offset of
-# 16.08 um from the core origin (4.8, 7.56). The last stripe is then 20.88 um
+# The pitch of 72.00 um is set with the outline: the width of 1,620.00 um
+# plus the 36.00 um channel is 23 pitches, so all four copies sit on one
+# pitch. VSS and VDD alternate every 36.00 um from x = 18.00 um, an offset of
+# 13.20 um from the core origin (4.8, 7.56). The last stripe is then 18.00 um
 # from the east edge too, and the top's stripe between two copies runs down
-# the middle of the channel (20.88 + 47 x 36.96 = 1,741.92 + 16.08 um).
+# the middle of the channel (18.00 + 36.00 + 18.00 = 72.00 um).
 # Metal5 stripes in the logic column would run beside the Metal1 rails and
 # never cross them, and the grid builder then stops on channels it cannot
 # repair. Metal5 is therefore striped over the SRAMs only, and the rails reach
 # TopMetal1 through via stacks.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 3.0 -pitch 73.92 -offset 16.08 -extend_to_boundary
+add_pdn_stripe -grid core -layer TopMetal1 -width 3.0 -pitch 72.00 -offset 13.20 -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # SRAM GRID
