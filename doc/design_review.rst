@@ -213,10 +213,15 @@ changes held. These cases did not.
        part of L, then ``res_first`` on L+3, which the receiver cannot tell
        from L+1. A line dropped for a marker error does the same.
      - medium
-     - Open. A flag on the first line after any dropped line or reset (or
-       a line count in the result) is proposed, with the receiver's rule in
-       the Rize-WF interface.
-     - not built, listed as open
+     - Not built, because the block cannot give it. The input link carries
+       no line number, so a line count kept in the block would start again
+       at every core reset and say nothing of the frame. The Rize-WF
+       interface, Line identity, now states that ``res_first`` realigns the
+       beat count only, and that the line is known to the scan sequence
+       that drives the beamformer, with the lost-line events in STATUS and
+       ERROR.
+     - |core_reset| (realignment on ``res_first`` after a core reset),
+       |line_errors| (after dropped and cut lines)
    * - S2
      - A core reset pulse of about 10 ns just before a clk_fabric edge, with
        a marker toggle at 1 and ERROR cleared. CORE_RESET is 1 for one
@@ -231,6 +236,14 @@ changes held. These cases did not.
        ``bf_ready`` at 1 for about four core cycles after the pulse, since
        the core left reset before the fabric dropped RUN. The core now takes
        RUN = 1 only once it has seen RUN = 0 after its own reset.
+       Open weakness: this relies on the fabric's capture flop of the
+       core-reset level seeing every pulse that resets core flops. It is an
+       sg13g2_sdfrbpq_1, whose RESET_B needs a low pulse of 0.18 ns at an
+       input slew of 19 ps and 0.85 ns at 0.52 ns (the kit's slow-corner
+       Liberty, min_pulse_width). The core's reset synchronizers use the
+       same cell, so only a slower edge at the capture flop than at them
+       can let a pulse reset the core and not the capture flop; the core
+       would then wait until ENABLE is next cleared and set.
      - |short_core_reset|
    * - S3
      - The specification claimed that the direction buses take 35 nets off

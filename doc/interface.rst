@@ -258,6 +258,18 @@ A complete line gives 512 results of three beats, 1,536 beats in all. They
 leave gate by gate, gates 0 to 127, and within a gate beams 0 to 3. The link
 carries no beam or gate field, so a receiver counts beats from ``res_first``.
 
+Line identity
+-------------
+
+Neither link carries a line number. A line is known to the block only as the
+samples between two line starts, so it cannot tell the receiver which line of
+the frame a result belongs to. After a core reset, or after a line dropped for
+a MARKER or BEAM_ORDER error or cut short by a new line start, the next
+``res_first`` marks the first beat of the next complete line, whichever line
+of the frame that is. A receiver that must know the line takes it from the
+source of the scan sequence that also drives the beamformer; the events that
+lose lines are visible to software as STATUS.CORE_RESET and the ERROR bits.
+
 .. list-table::
    :header-rows: 1
    :widths: 10 20 20 50
