@@ -114,7 +114,8 @@ CI_KEEP = $(addprefix -o ,$(BUILD)/cells/inputs.sha256 $(BUILD)/wf_beam/synth/in
   $(BUILD)/rize_wf/synth/inputs.sha256)
 
 CI_STEPS := bench-wf_beam bench-rize_wf synth place-wf_beam placement-wf_beam equiv-wf_beam \
-  early-wf_beam early-rize_wf floorplan-wf_beam cells scan-wf_beam reset-rize_wf
+  early-wf_beam early-rize_wf floorplan-wf_beam cells scan-wf_beam reset-rize_wf macs2-rize_wf \
+  macs3-rize_wf
 
 CI_MAKE_bench-wf_beam := wf_beam-test
 CI_MAKE_bench-rize_wf := rize_wf-test
@@ -130,6 +131,8 @@ CI_MAKE_cells = $(CI_KEEP) check-cells \
 
 CI_MAKE_scan-wf_beam = $(CI_KEEP) wf_beam-scan-shift wf_beam-scan-enable
 CI_MAKE_reset-rize_wf := rize_wf-reset-rtl
+CI_MAKE_macs2-rize_wf := rize_wf-macs2
+CI_MAKE_macs3-rize_wf := rize_wf-macs3
 
 CI_NEEDS_place-wf_beam := synth
 CI_NEEDS_placement-wf_beam := place-wf_beam

@@ -88,7 +88,8 @@ and each fix is part of the current design.
      - The MACs read the sample file, and at three MACs the reads start 8
        cycles ahead of the first issue instead of 4, so the slot is
        ceil(8N/3) cycles.
-     - not run, since NUM_MACS stays at 2 (runs/000)
+     - CI step ``macs3-rize_wf``: |workload| and |odd_length| elaborated
+       at three MACs, slot 43 cycles at N = 16
    * - R8
      - With the sink always ready, results left in an order set by hop count
        and arbitration, and beams were told apart by side-band pins that the

@@ -241,8 +241,10 @@ value of ENS_LEN in the core.
 * A line is complete when the sample at (N-1, 127, 3) has passed the check
   without error. Only complete lines are processed, in all four beams alike.
 
-In steady state, with NUM_MACS = 2, the block accepts one sample a cycle, less
-one cycle for the commit of each line. ``bf_ready`` also falls when results
+In steady state, with the one projection MAC a partition is built with, the
+block accepts half a sample a cycle: a line fills at up to one sample a cycle,
+but the next line after it waits until the line before is processed. The first
+two lines after an idle block enter at up to one sample a cycle. ``bf_ready`` also falls when results
 back up because the receiver holds ``res_ready`` low.
 
 

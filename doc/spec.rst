@@ -202,10 +202,13 @@ waits in a skid register in front of the fill logic until the swap, and
 Slot schedule
 -------------
 
-With NUM_MACS = 2 a partition processes one gate in a fixed slot of 4N
-cycles, that is 64, 60, 36 and 32 cycles at N = 16, 15, 9 and 8. A MAC is a
-complex-by-real multiply-accumulate, two 18x16 multipliers and two 36-bit
-accumulators, whose accumulate is a one-cycle loop.
+A partition processes one gate in a fixed slot. Each gate takes 4N projection
+products and 4N reconstruction products, and the MACs share them, so the slot
+is 8N/NUM_MACS cycles, rounded up. The design is built with one MAC
+(NUM_MACS = 1), which gives a slot of 8N cycles, that is 128, 120, 72 and 64
+cycles at N = 16, 15, 9 and 8. A MAC is a complex-by-real
+multiply-accumulate, two 18x16 multipliers and two 36-bit accumulators, whose
+accumulate is a one-cycle loop.
 
 * The sequencer admits a gate when the previous slot has run out and fewer
   than two gates are outstanding. A gate is outstanding from its admission
@@ -218,10 +221,10 @@ accumulators, whose accumulate is a one-cycle loop.
   file of 16 complex samples, and every pass reads the file, so samples pair
   freely across a pass boundary. Each MAC has its own coefficient select,
   registered ahead of the multiplier.
-* Projection issues the 4N (order, sample) products of orders 0 to 3, two a
-  cycle, order by order. p_k is the sum of the two accumulators, rounded and
-  saturated into the projection table. All four passes run whatever
-  MAX_ORDER is, so the schedule does not depend on it.
+* Projection issues the 4N (order, sample) products of orders 0 to 3,
+  NUM_MACS a cycle, order by order. p_k is the sum of the MACs'
+  accumulators, rounded and saturated into the projection table. All four
+  passes run whatever MAX_ORDER is, so the schedule does not depend on it.
 * The ensemble energy E has a separate pair of squarers on the sample file,
   one sample a cycle, starting when word 0 arrives. Samples at or beyond N
   are never read, so the stale half of the last word at odd N does not count.
@@ -229,82 +232,133 @@ accumulators, whose accumulate is a one-cycle loop.
   and is ready 5 cycles after E.
 * Each order energy q_k borrows the lag-zero squarers of the
   autocorrelation for one cycle, and the autocorrelation stream of the
-  previous gate pauses for that cycle.
+  previous gate pauses for that cycle. With one MAC the previous stream has
+  ended before the next gate's q_0, so the pause never falls inside a
+  stream.
 * Orders are decided one at a time from order 0, each once its q_k and
   RATIO x E are ready.
 * Reconstruction loads the residual file from the sample file and then runs
-  four passes. Pass k subtracts p_k times the basis of order k, two samples a
-  cycle, and writes back only if k < m. The slot has no bubble.
+  four passes. Pass k subtracts p_k times the basis of order k, NUM_MACS
+  samples a cycle, and writes back only if k < m. The slot has no bubble.
 * The autocorrelation streams R0 and R1 from the residual file at one sample
   a cycle on its own counter, which starts with the first residual write of
   the last pass. It overlaps the next gate's projection, and the last gate of
   a line finishes without a following slot.
 
 The schedule below counts clk_core edges from edge k, at which the first read
-address of the gate is in the macro input register. It is exact for two MACs
-with no back-pressure.
+address of the gate is in the macro input register. It holds with no
+back-pressure. Both columns were measured in simulation by a probe on
+``u_beam0`` in a copy of the testbench, over the runs ``test=workload``,
+``test=odd_length`` and ``test=order_switch`` (N = 16, 15, 10, 9 and 8) at
+WF_NUM_MACS = 1 and 2. Every gate gave the edges in the table, except the
+result register at two MACs, which the last gate of a line writes one edge
+earlier because no next gate takes a pause. At odd N and two MACs, N/2 is
+rounded up for q_0 and the other halves are rounded down.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 20 30
+   :widths: 36 14 18 14 18
 
    * - Event
-     - Edge at N = 16
-     - In terms of N
+     - One MAC, N = 16
+     - One MAC, in terms of N
+     - Two MACs, N = 16
+     - Two MACs, in terms of N
    * - first read address in the macro input register
+     - k
+     - k
      - k
      - k
    * - first word in the read data register
      - k + 2
      - k + 2
+     - k + 2
+     - k + 2
    * - word 0 in the sample file
+     - k + 3
+     - k + 3
      - k + 3
      - k + 3
    * - first MAC operands
      - k + 4
      - k + 4
+     - k + 4
+     - k + 4
    * - q_0 ready
+     - k + 26
+     - k + N + 10
      - k + 18
      - k + N/2 + 10
    * - E ready
      - k + 21
      - k + N + 5
+     - k + 21
+     - k + N + 5
    * - RATIO x E ready
+     - k + 26
+     - k + N + 10
      - k + 26
      - k + N + 10
    * - order 0 decided
      - k + 27
      - k + N + 11
+     - k + 27
+     - k + N + 11
    * - first residual write of pass j
+     - k + 71 + 16j
+     - k + 4N + 7 + jN
      - k + 39 + 8j
      - k + 2N + 7 + jN/2
    * - autocorrelation stream starts
+     - k + 119
+     - k + 7N + 7
      - k + 63
      - k + 3.5N + 7
    * - result register written
+     - k + 140
+     - k + 8N + 12
      - k + 85
      -
 
 The decision for order j must be in place on the edge before the first
-residual write of pass j, and the partition checks this with an assertion.
-For order 0 the margin is N - 5 cycles, 3 cycles at N = 8.
+residual write of pass j, and the partition checks this with an assertion at
+every count. For order 0 the margin is 3N - 5 cycles with one MAC, 19 cycles
+at N = 8, and N - 5 cycles with two, 3 cycles at N = 8.
 
-The latency from a gate's first buffer read to its result register must be at
-most 90 cycles at N = 16, MAX_ORDER = 3 and NUM_MACS = 2. It is 85 cycles,
-one of which is the pause for the next gate's q_0. The partition asserts
-the bound for every gate whose result did not wait for the output. Counted the
-same way, the latency is 140 cycles at one MAC and 71 at three.
+The latency from a gate's first buffer read to its result register is 140
+cycles at N = 16 and MAX_ORDER = 3 with one MAC, for every gate. With two
+MACs it must be at most 90 cycles, and it is 85, one of which is the pause
+for the next gate's q_0. The partition asserts the 90-cycle bound at two
+MACs, for every gate at N = 16 and MAX_ORDER = 3 whose result did not wait
+for the output, so the check is live in the CI runs at two MACs and off in
+the built design. Counted the same way, the latency is 71 cycles at three
+MACs.
 
 Throughput
 ----------
 
-At one sample a cycle on the input link a line fills in 512N cycles, and its
-processing takes 128 slots of 4N cycles, also 512N. The input link therefore
-sustains one sample a cycle for N from 8 to 16, less the commit cycle of each
-line. The bench run ``test=workload`` (three lines at N = 16)
-accepted 24,576 samples in 24,578 cycles, 0.9999 samples a cycle, against the
-goal of at least 0.995. ``test=odd_length`` and ``test=order_switch`` measured
-0.9999 at N = 16, 15, 10, 9 and 8.
+With one MAC a line fills in 512N cycles at one sample a cycle, but its
+processing takes 128 slots of 8N cycles, that is 1,024N. The ensemble buffer
+takes the next line while the previous one is processed, so the first two
+lines after a pause enter at the link rate, and from the third line on the
+input link sustains half a sample a cycle for N from 8 to 16. The
+requirements accept this rate for one MAC. With two MACs processing takes
+128 slots of 4N cycles, also 512N, and the link sustains one sample a cycle,
+less the commit cycle of each line. With three it stays at one sample a
+cycle, which the link sets.
+
+The workload run ``test=workload`` sends three lines at N = 16 and measures
+the sustained rate: its window opens at the third line, once both halves of
+the ensemble buffer are in use, and closes at the last sample. At one MAC the
+simulator run took the third line's 8,192 samples in 16,261 cycles, 0.5038
+samples a cycle, against the goal of at least 0.495 (the whole run, 24,576
+samples in 32,646 cycles, reads 0.7528, since the first two lines enter at
+the link rate). At two and three MACs the CI steps ``macs2-rize_wf`` and
+``macs3-rize_wf`` measured 0.9999 (8,192 samples in 8,193 cycles) against
+their bar of 0.995, and ``test=odd_length`` measured 0.9999 at N = 16, 15 and
+9 over whole segments of two lines. The testbench sets its rate bar from the
+count it is elaborated with, 0.005 samples a cycle under the rate that count
+sustains.
 
 When results cannot leave a partition (``out_ready`` low), the sequencer stops
 admitting gates. The fill side then stops at the next commit, and the input
@@ -315,35 +369,56 @@ NUM_MACS
 
 NUM_MACS is the number of projection MACs per partition and the parameter
 that moves the size most. It is declared once in ``wf_pkg`` and never
-overridden at an instance. The slot is 8N cycles at one MAC, 4N at two and
-ceil(8N/3) at three. With three MACs the first pass is bound by the read port,
-which returns two samples a cycle, so the reads start 8 cycles before the
-first issue instead of 4.
+overridden at an instance. The built design has one MAC. A simulation can
+elaborate two or three with the define WF_NUM_MACS, and the CI runs the RTL
+and the testbench at both (steps ``macs2-rize_wf`` and ``macs3-rize_wf``,
+each with ``test=workload`` and ``test=odd_length``). A step fails on a bench
+failure, on any assertion error, the 90-cycle latency at two MACs included,
+on a workload rate under 0.995 samples a cycle or a missing rate figure, and
+on a crash or a run that does not end within its time. With three MACs the
+first pass is bound by the read port, which returns two samples a cycle, so
+the reads start 8 cycles before the first issue instead of 4.
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 20 25 40
+   :widths: 10 14 14 18 22 22
 
    * - NUM_MACS
      - Cells (runs/000)
      - Slot at N = 16
-     - Input rate (samples a cycle)
-   * - 1
+     - Latency at N = 16, MAX_ORDER = 3
+     - Rate of ``test=workload`` (samples a cycle)
+     - Sustained input rate (samples a cycle)
+   * - 1 (built)
      - 28,600
      - 128 cycles
+     - 140 cycles
+     - 0.5038
      - 0.5
    * - 2
      - 38,100
      - 64 cycles
+     - 85 cycles (84 for the last gate of a line)
+     - 0.9999
      - 1
    * - 3
      - 47,400
      - 43 cycles
+     - 71 cycles (69 for the last gate of a line)
+     - 0.9999
      - 1, set by the input link
 
-NUM_MACS stays at 2. One MAC comes nearer the estimate of 18,000 cells per
-partition, but it halves the input rate, below the goal of 0.995 samples a
-cycle.
+Slot and latency were measured by the probe on ``u_beam0`` in a copy of the
+testbench, in the simulator run ``test=workload`` at WF_NUM_MACS = 1, 2 and 3,
+over its 384 gates. The workload rates are those of the simulator run
+``test=workload`` at one MAC and of the CI steps ``macs2-rize_wf`` and
+``macs3-rize_wf``. The
+sustained rates follow from the slot, as given under Throughput.
+
+The first synthesis gave 28,600 cells a partition at one MAC, 38,100 at two
+and 47,400 at three, against the estimate of about 18,000. One MAC comes
+nearest, so the partition is built with one. The input link then sustains
+half a sample a cycle, which the requirements accept for one MAC.
 
 
 Arithmetic
@@ -982,8 +1057,8 @@ the design. The self-checking top-level testbench checks each result beat
 against it from the result port alone. The partition is tested where it
 stands, so all four copies are exercised. The bench runs are listed with the
 review findings they cover in the Rize-WF design review. The partition
-asserts the 90-cycle latency and the readiness of each order decision in
-every run.
+asserts the readiness of each order decision in every run, and the 90-cycle
+latency in the CI runs at two MACs.
 
 Beyond the sign-off command, project scripts cover a scan shift simulation
 through every chain (``make scan-shift``), a four-state simulation in which no
