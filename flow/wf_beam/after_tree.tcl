@@ -135,6 +135,41 @@ foreach port [$block getBTerms] {
   }
 }
 
+# INPUT PORTS
+# The flow's port buffering skips inputs under case analysis, such as scan_en,
+# and repair then split the port net itself, so that one flop's scan enable
+# met the port with no buffer between. Every input port whose loads are not
+# one buffer alone gets a buffer of its own, kept from repair; the clock is
+# left to the tree.
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if { [$port getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK" \
+    || [string match clk_* [$port getName]] } {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  if { [llength $loads] == 0 } {
+    continue
+  }
+  if { [llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]] } {
+    [[lindex $loads 0] getInst] setDoNotTouch 1
+    continue
+  }
+  set pins [lmap iterm $loads { get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
+  insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pins -buffer_name port_buffer -net_name port_net
+  puts "input ports: [$port getName] buffered"
+}
+foreach inst [$block getInsts] {
+  if { [string match {port_buffer*} [$inst getName]] } {
+    $inst setDoNotTouch 1
+  }
+}
+
 global_connect
 detailed_placement
 estimate_parasitics -placement
