@@ -19,6 +19,9 @@ CHANNEL_UM = 40.0
 HOLD_BUFFER_PCT = {'partition': 10.0, 'top': 8.0}
 HOLD_BUFFER_NAMES = 'hold[0-9]*'
 BOUNDARY_SKEW_NS = {'slow': 0.2, 'fast': 0.1}
+# The budget holds for the functional partition pins in the functional mode; the
+# scan pins and the shift mode are reported only.
+SCAN_PIN = re.compile(r'/scan_\w+(\[\d+\])?$')
 
 
 class CannotCheck(Exception):
@@ -267,6 +270,9 @@ def skew(options):
     if runs[0]['clocks'] != 'propagated':
         raise CannotCheck(f'clocks were {runs[0]["clocks"]} in this run, so there is no insertion delay to report')
     print('  latencies are the late arrival of the rising edge at the clock pin; spread is max - min')
+    print('  boundary skew of a pin: the larger of top max - partition min and partition max - top min')
+    passed = True
+    judged = set()
     for run in runs:
         corner = run['corner'].split('_')[0]
         rows = read_tsv(run['path'].replace('.summary.tsv', '.registers.tsv'), 6)[1:]
@@ -287,12 +293,27 @@ def skew(options):
                   f'min {min(values):.3f}, max {max(values):.3f}, spread {max(values) - min(values):.3f} ns')
         pairs = [(max(max(sides['top']) - min(sides['partition']), max(sides['partition']) - min(sides['top'])), pin)
                  for pin, sides in boundary.items() if sides['top'] and sides['partition']]
-        if pairs:
-            worst, pin = max(pairs)
-            budget = BOUNDARY_SKEW_NS.get(corner)
-            print(f'    worst top-to-partition register skew {worst:.3f} ns at {pin}'
-                  + (f', budget {budget:.1f} ns (reported, not judged)' if budget is not None else ''))
-    return True
+        if not pairs:
+            raise CannotCheck(f'{run["path"]}: no boundary pin has registers on both sides')
+        worst, pin = max(pairs)
+        print(f'    worst boundary skew {worst:.3f} ns at {pin}, all pins')
+        budget = BOUNDARY_SKEW_NS.get(corner)
+        if run['mode'] != 'func':
+            continue
+        if budget is None:
+            raise CannotCheck(f'{run["path"]}: no boundary skew budget for corner {corner}')
+        functional = [(value, name) for value, name in pairs if not SCAN_PIN.search(name)]
+        if not functional:
+            raise CannotCheck(f'{run["path"]}: no functional boundary pin')
+        worst, pin = max(functional)
+        over = sum(1 for value, _ in functional if value > budget)
+        print(f'    worst boundary skew {worst:.3f} ns at {pin}, functional pins, budget {budget:.1f} ns: '
+              f'{over} of {len(functional)} pins over')
+        passed = passed and over == 0
+        judged.add(corner)
+    if judged != set(BOUNDARY_SKEW_NS):
+        raise CannotCheck(f'functional mode judged at {sorted(judged)}, not at every corner with a budget')
+    return passed
 
 
 def main():
@@ -326,10 +347,7 @@ def main():
     except (CannotCheck, OSError, ValueError, KeyError, IndexError) as error:
         print(f'{options.check}: FAIL (could not check) {error}')
         return 2
-    if options.check == 'skew':
-        print('skew: figures reported, not judged')
-    else:
-        print(f'{options.check}: {"PASS" if passed else "FAIL"}')
+    print(f'{options.check}: {"PASS" if passed else "FAIL"}')
     return 0 if passed else 1
 
 

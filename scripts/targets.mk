@@ -151,6 +151,7 @@ targets-test: $(BUILD)/cells/dont_use.txt
 	  $(addprefix --lef ,$(TARGETS_CELL_LEF) $(TARGETS_SRAM_LEF)),1,channels)
 	@$(call expect_miss,$(PYTHON) scripts/check_targets.py flat $(TARGETS_CASES)/targets_flat_bad,1,flat slack)
 	@$(call expect_miss,$(PYTHON) scripts/check_targets.py skew $(TARGETS_CASES)/targets_flat_bad,2,skew input)
+	@$(call expect_miss,$(PYTHON) scripts/check_targets.py skew $(TARGETS_CASES)/targets_skew_bad,1,boundary skew)
 	@$(call expect_miss,$(PYTHON) scripts/check_targets.py utilization --run bad \
 	  --def $(TARGETS_CASES)/no_such.def $(addprefix --lef ,$(TARGETS_CELL_LEF)),2,missing DEF)
 	@$(call expect_miss,$(PYTHON) scripts/check_cell_list.py --cells $(BUILD)/cells \
