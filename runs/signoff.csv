@@ -14,18 +14,18 @@ rize_wf,setup_slack_ns,0.47481
 rize_wf,synth_cells,11387
 rize_wf,timed_endpoints,20925
 rize_wf,wire_length_um,1.91281e+06
-wf_beam,bench_cycles,24578
-wf_beam,bench_samples_per_cycle,0.9999
-wf_beam,cell_area_um2,669855
-wf_beam,core_area_um2,2.57998e+06
-wf_beam,die_area_um2,2.62061e+06
+wf_beam,bench_cycles,16261
+wf_beam,bench_samples_per_cycle,0.5038
+wf_beam,cell_area_um2,568357
+wf_beam,core_area_um2,2.22796e+06
+wf_beam,die_area_um2,2.26573e+06
 wf_beam,excepted_endpoints,6
 wf_beam,exceptions,5
-wf_beam,hold_slack_ns,0.045543
+wf_beam,hold_slack_ns,0.007328
 wf_beam,max_delays_ns,4
 wf_beam,period_ns,8.333
-wf_beam,power_mw,22.3356
-wf_beam,setup_slack_ns,0.790071
-wf_beam,synth_cells,38038
-wf_beam,timed_endpoints,29165
-wf_beam,wire_length_um,2.56763e+06
+wf_beam,power_mw,16.1369
+wf_beam,setup_slack_ns,1.42491
+wf_beam,synth_cells,28273
+wf_beam,timed_endpoints,27007
+wf_beam,wire_length_um,2.03569e+06
