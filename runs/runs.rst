@@ -28,5 +28,5 @@ run  id                   level    stage reached              WNS (ns)  TNS (ns)
 010  010_top_closure      rize_wf  GDS                        +0.364    0         +0.047     582       n/a  321,688     23.8%        035691eb1f4c
 011  011_final_signoff    wf_beam  sign-off                   +0.790    0         +0.046     53        0    1,270,265   49.2%        c63a1d525d8e
 011  011_final_signoff    rize_wf  sign-off                   +0.475    0         +0.062     697       0    317,894     23.6%        62bd42fa7d59
-012  012_one_mac_partition  wf_beam  GDS, sign-off              +1.425    0         +0.007     0         0    1,168,767   52.5%        7a57e7ee2cd6
+012  012_partition        wf_beam  GDS, sign-off              +1.425    0         +0.007     0         0    1,168,767   52.5%        7a57e7ee2cd6
 ===  ===================  =======  =========================  ========  ========  =========  ========  ===  ==========  ===========  ============
