@@ -207,33 +207,207 @@ signoff-wf_beam signoff-rize_wf: signoff-%:
 SIGNOFF_RUN_CORES ?= 8
 
 # HAND-OFF VIEWS
-# What chip integration takes of each level: GDS, abstract, Liberty per corner, the routed
-# netlist, the parasitics that sign-off extracted for each corner, and the constraints of each
-# mode. The parasitics come from the level's last sign-off run, so run that first.
+# What chip integration takes of each level: GDS, abstract, Liberty per corner,
+# the routed netlist with and without supplies and physical cells, the
+# parasitics that sign-off extracted for each corner, and the constraints of
+# each mode. The layout is not rebuilt here: the files are those of the last
+# sign-off run, so run make signoff first.
 HANDOFF := $(BUILD)/handoff
+HANDOFF_READBACK := $(HANDOFF)/readback
+HANDOFF_LEVELS := wf_beam rize_wf
+HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_THREADS ?= 4
+HANDOFF_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+HANDOFF_SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
+HANDOFF_CHAINS_wf_beam := 4
+HANDOFF_CHAINS_rize_wf := 5
 
-.PHONY: handoff
-handoff: rize_wf-views wf_beam-views
-	@rm -rf $(HANDOFF)
-	@for level in wf_beam rize_wf; do \
+HANDOFF_FINAL_wf_beam = $(WF_BEAM_FINAL)
+HANDOFF_FINAL_rize_wf = $(RIZE_WF_FINAL)
+HANDOFF_VIEWS_wf_beam = $(WF_BEAM_VIEWS)
+HANDOFF_VIEWS_rize_wf = $(RIZE_WF_VIEWS)
+handoff_signoff = $(BUILD)/signoff/$(1)
+handoff_short = $(firstword $(subst _, ,$(1)))
+
+# The read-back times the cells and SRAMs with the flow platform's copies of
+# the kit's Liberty, which sign-off reads. The layout flow reads the kit's
+# reference copies, which differ in pin capacitance. The SRAM has no fast view
+# at -40 C and takes the one at -55 C.
+HANDOFF_SRAM_CORNER_fast_1p32V_m40C := fast_1p32V_m55C
+handoff_libs_wf_beam = $(HANDOFF_PLATFORM)/lib/sg13g2_stdcell_$(1).lib \
+  $(HANDOFF_PLATFORM)/lib/$(HANDOFF_SRAM)_$(or $(HANDOFF_SRAM_CORNER_$(1)),$(1)).lib
+handoff_libs_rize_wf = $(HANDOFF_PLATFORM)/lib/sg13g2_stdcell_$(1).lib \
+  $(HANDOFF)/wf_beam/wf_beam_$(call handoff_short,$(1)).lib
+HANDOFF_TECH_LEF := $(HANDOFF_PLATFORM)/lef/sg13g2_tech.lef
+HANDOFF_CELL_LEFS_wf_beam = $(HANDOFF_PLATFORM)/lef/sg13g2_stdcell.lef $(HANDOFF_PLATFORM)/lef/$(HANDOFF_SRAM).lef
+HANDOFF_CELL_LEFS_rize_wf = $(HANDOFF_PLATFORM)/lef/sg13g2_stdcell.lef $(HANDOFF)/wf_beam/wf_beam.lef
+
+.PHONY: handoff handoff-files handoff-readback handoff-timing handoff-views handoff-gds handoff-cells handoff-chains \
+  handoff-manifest handoff-doc handoff-test
+
+# Each part runs even when an earlier one failed, so that the manifest records
+# the read-back, and the target fails at the end if any part did.
+handoff:
+	@failed=; \
+	  $(MAKE) --no-print-directory handoff-files || exit 1; \
+	  $(MAKE) --no-print-directory handoff-readback || failed="$$failed handoff-readback"; \
+	  $(MAKE) --no-print-directory handoff-manifest || failed="$$failed handoff-manifest"; \
+	  $(MAKE) --no-print-directory handoff-doc || failed="$$failed handoff-doc"; \
+	  if [ -n "$$failed" ]; then echo "make handoff: failed:$$failed"; exit 1; fi; \
+	  echo "make handoff: every part passed"
+
+# $(1) level
+define handoff_level
+	mkdir -p $(HANDOFF)/$(1)
+	cp $(HANDOFF_FINAL_$(1))/$(1).gds $(HANDOFF_VIEWS_$(1))/$(1).lef $(HANDOFF_VIEWS_$(1))/$(1)_*.lib $(HANDOFF)/$(1)/
+	cp $(call handoff_signoff,$(1))/layout/final.v $(HANDOFF)/$(1)/$(1).v
+	cp constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(HANDOFF)/$(1)/
+	$(foreach corner,$(HANDOFF_CORNERS),cp $(call handoff_signoff,$(1))/parasitics/$(corner).spef $(HANDOFF)/$(1)/$(1)_$(corner).spef &&) true
+	TECH_LEF=$(HANDOFF_TECH_LEF) CELL_LEFS="$(HANDOFF_CELL_LEFS_$(1))" DEF=$(HANDOFF_FINAL_$(1))/$(1).def \
+	  NETLIST=$(HANDOFF)/$(1)/$(1).pg.v \
+	  $(ROUTER_EXE) -threads $(HANDOFF_THREADS) -exit scripts/handoff/write_netlist.tcl \
+	  > $(HANDOFF)/$(1)/write_netlist.log 2>&1 || { tail -20 $(HANDOFF)/$(1)/write_netlist.log; exit 1; }
+	@rm $(HANDOFF)/$(1)/write_netlist.log
+endef
+
+handoff-files:
+	@for level in $(HANDOFF_LEVELS); do \
+	  test -s $(BUILD)/signoff/$$level/report.json || \
+	    { echo "handoff: no sign-off run of $$level in $(BUILD)/signoff; run make signoff-$$level first"; exit 1; }; \
 	  for corner in $(HANDOFF_CORNERS); do \
 	    test -s $(BUILD)/signoff/$$level/parasitics/$$corner.spef || \
 	      { echo "handoff: no $$corner parasitics of $$level; run make signoff-$$level first"; exit 1; }; \
 	  done; \
 	done
-	mkdir -p $(HANDOFF)/wf_beam $(HANDOFF)/rize_wf
-	cp $(WF_BEAM_FINAL)/wf_beam.gds $(WF_BEAM_VIEWS)/wf_beam.lef $(WF_BEAM_VIEWS)/wf_beam_*.lib $(HANDOFF)/wf_beam/
-	cp $(WF_BEAM_RESULTS)/6_final.v $(HANDOFF)/wf_beam/wf_beam.v
-	cp constraints/wf_beam_func.sdc constraints/wf_beam_shift.sdc $(HANDOFF)/wf_beam/
-	cp $(RIZE_WF_FINAL)/rize_wf.gds $(RIZE_WF_VIEWS)/rize_wf.lef $(RIZE_WF_VIEWS)/rize_wf_*.lib $(HANDOFF)/rize_wf/
-	cp $(RIZE_WF_RESULTS)/6_final.v $(HANDOFF)/rize_wf/rize_wf.v
-	cp constraints/rize_wf_func.sdc constraints/rize_wf_shift.sdc $(HANDOFF)/rize_wf/
-	for level in wf_beam rize_wf; do \
-	  for corner in $(HANDOFF_CORNERS); do \
-	    cp $(BUILD)/signoff/$$level/parasitics/$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef; \
-	  done; \
-	done
+	rm -rf $(HANDOFF)
+	$(call handoff_level,wf_beam)
+	$(call handoff_level,rize_wf)
 	@ls -l $(HANDOFF)/wf_beam $(HANDOFF)/rize_wf
+
+# READ-BACK
+# Each view is read by the tool that takes it: the timer reads each level's
+# netlist, parasitics, constraints and Liberty for every mode and corner, the
+# router reads the abstracts and Liberty views, the layout viewer reads the
+# GDS, the cell-list check reads both netlists of each level, and the scan
+# chains are traced in the netlists.
+handoff-readback:
+	@status=0; \
+	  $(MAKE) --no-print-directory handoff-timing || status=1; \
+	  $(MAKE) --no-print-directory handoff-views || status=1; \
+	  $(MAKE) --no-print-directory handoff-gds || status=1; \
+	  $(MAKE) --no-print-directory handoff-cells || status=1; \
+	  $(MAKE) --no-print-directory handoff-chains || status=1; \
+	  exit $$status
+
+# A session that fails leaves no result, which the comparison reports.
+# $(1) level, $(2) mode, $(3) corner, $(4) netlist, $(5) parasitics, $(6) result
+handoff_timing_session = LEVEL=$(1) MODE=$(2) CORNER=$(3) NETLIST=$(4) SPEF=$(5) \
+  SDC=$(HANDOFF)/$(1)/$(1)_$(2).sdc LIBS="$(call handoff_libs_$(1),$(3))" RESULT=$(6) \
+  sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit scripts/handoff/read_timing.tcl \
+  > $(basename $(6)).log 2>&1 || { tail -5 $(basename $(6)).log; false; }
+handoff_netlist = $(HANDOFF)/$(1)/$(1).v
+handoff_spef = $(HANDOFF)/$(1)/$(1)_$(2).spef
+handoff_result = $(HANDOFF_READBACK)/$(1)_$(2)_$(3).tsv
+HANDOFF_RESULTS = $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
+  $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_result,$(level),$(mode),$(corner)))))
+HANDOFF_REPORTS = $(foreach level,$(HANDOFF_LEVELS),--report $(level)=$(call handoff_signoff,$(level))/report.json)
+
+handoff-timing:
+	@mkdir -p $(HANDOFF_READBACK)
+	@rm -f $(HANDOFF_READBACK)/*_func_* $(HANDOFF_READBACK)/*_shift_*
+	@$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	  echo "read-back: $(level) $(mode) $(corner)"; \
+	  $(call handoff_timing_session,$(level),$(mode),$(corner),$(call handoff_netlist,$(level)),$(call handoff_spef,$(level),$(corner)),$(call handoff_result,$(level),$(mode),$(corner)));))) true
+	$(PYTHON) scripts/handoff/compare_timing.py $(HANDOFF_REPORTS) --out $(HANDOFF_READBACK)/timing.txt $(HANDOFF_RESULTS)
+
+# $(1) level, $(2) abstract, $(3) Liberty views, $(4) log
+handoff_views_session = LEVEL=$(1) TECH_LEF=$(HANDOFF_TECH_LEF) CELL_LEFS="$(HANDOFF_CELL_LEFS_$(1))" \
+  LEF=$(2) DEF=$(HANDOFF_FINAL_$(1))/$(1).def LIBS="$(3)" \
+  $(ROUTER_EXE) -threads $(HANDOFF_THREADS) -exit scripts/handoff/read_views.tcl > $(4) 2>&1; \
+  status=$$?; grep -E '^(views|FAULT)' $(4); test $$status -eq 0
+
+handoff-views:
+	@mkdir -p $(HANDOFF_READBACK)
+	@status=0; \
+	  $(foreach level,$(HANDOFF_LEVELS),$(call handoff_views_session,$(level),$(HANDOFF)/$(level)/$(level).lef,\
+	    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)/$(level)_$(call handoff_short,$(corner)).lib),\
+	    $(HANDOFF_READBACK)/views_$(level).log) || status=1;) \
+	  exit $$status
+
+HANDOFF_GDS_VIEWER ?= klayout
+HANDOFF_LAYERS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+
+# $(1) level, $(2) GDS, $(3) result
+handoff_gds_session = $(HANDOFF_GDS_VIEWER) -b -r scripts/handoff/read_gds.py -rd level=$(1) -rd gds=$(2) \
+  -rd lef=$(HANDOFF)/$(1)/$(1).lef -rd layers=$(HANDOFF_LAYERS) -rd out=$(3)
+
+handoff-gds:
+	@mkdir -p $(HANDOFF_READBACK)
+	@status=0; \
+	  $(foreach level,$(HANDOFF_LEVELS),$(call handoff_gds_session,$(level),$(HANDOFF)/$(level)/$(level).gds,$(HANDOFF_READBACK)/gds_$(level).tsv) || status=1;) \
+	  exit $$status
+
+handoff-cells: $(BUILD)/cells/dont_use.txt
+	@mkdir -p $(HANDOFF_READBACK)
+	@( status=0; \
+	  for netlist in $(HANDOFF)/wf_beam/wf_beam.v $(HANDOFF)/wf_beam/wf_beam.pg.v; do \
+	    $(PYTHON) scripts/check_cell_list.py --cells $(BUILD)/cells --macro '$(HANDOFF_SRAM)' \
+	      --macro-lib $(lastword $(call handoff_libs_wf_beam,slow_1p08V_125C)) $$netlist || status=1; \
+	  done; \
+	  for netlist in $(HANDOFF)/rize_wf/rize_wf.v $(HANDOFF)/rize_wf/rize_wf.pg.v; do \
+	    $(PYTHON) scripts/check_cell_list.py --cells $(BUILD)/cells --macro wf_beam --clock-pin wf_beam/clk_core \
+	      $$netlist || status=1; \
+	  done; \
+	  exit $$status ) > $(HANDOFF_READBACK)/cells.log 2>&1; \
+	  status=$$?; \
+	  grep -E '(^$(HANDOFF)|check_cell_list)' $(HANDOFF_READBACK)/cells.log; \
+	  exit $$status
+
+handoff-chains:
+	@mkdir -p $(HANDOFF_READBACK)
+	$(PYTHON) scripts/handoff/scan_chains.py --top wf_beam --chains $(HANDOFF_CHAINS_wf_beam) \
+	  --out $(HANDOFF_READBACK)/chains_wf_beam.tsv $(HANDOFF)/wf_beam/wf_beam.v
+	$(PYTHON) scripts/handoff/scan_chains.py --top rize_wf --chains $(HANDOFF_CHAINS_rize_wf) \
+	  --partition-chains $(HANDOFF_READBACK)/chains_wf_beam.tsv \
+	  --out $(HANDOFF_READBACK)/chains_rize_wf.tsv $(HANDOFF)/rize_wf/rize_wf.v
+
+# MANIFEST AND INTEGRATION TABLES
+handoff-manifest:
+	$(PYTHON) scripts/handoff/manifest.py --handoff $(HANDOFF) $(HANDOFF_REPORTS) --out $(HANDOFF)/MANIFEST.tsv
+
+handoff-doc:
+	$(PYTHON) scripts/handoff/integration_tables.py --handoff $(HANDOFF) $(HANDOFF_REPORTS) \
+	  --def $(HANDOFF_FINAL_rize_wf)/rize_wf.def \
+	  --cells $(BUILD)/cells/excluded.txt --out doc/generated
+
+# BAD INPUTS
+# Each read-back must fail on a bad input: parasitics of the wrong corner, a
+# stale netlist, a missing file, another level's abstract or GDS, and a
+# netlist without chains.
+HANDOFF_TEST := $(BUILD)/handoff_test
+
+HANDOFF_TEST_COMPARE = $(PYTHON) scripts/handoff/compare_timing.py $(HANDOFF_REPORTS)
+HANDOFF_TEST_WRONG_CORNER = $(call handoff_timing_session,rize_wf,func,slow_1p08V_125C,$(call handoff_netlist,rize_wf),$(call handoff_spef,rize_wf,fast_1p32V_m40C),$(HANDOFF_TEST)/wrong_corner.tsv)
+HANDOFF_TEST_STALE = $(call handoff_timing_session,rize_wf,func,fast_1p32V_m40C,$(BUILD)/rize_wf/synth/rize_wf.v,$(call handoff_spef,rize_wf,fast_1p32V_m40C),$(HANDOFF_TEST)/stale_netlist.tsv)
+HANDOFF_TEST_MISSING = $(call handoff_timing_session,wf_beam,shift,typ_1p20V_25C,$(call handoff_netlist,wf_beam),$(HANDOFF_TEST)/no_such.spef,$(HANDOFF_TEST)/missing.tsv)
+HANDOFF_TEST_VIEWS = $(call handoff_views_session,rize_wf,$(HANDOFF)/wf_beam/wf_beam.lef,$(HANDOFF)/rize_wf/rize_wf_slow.lib,$(HANDOFF_TEST)/views.log)
+
+handoff-test:
+	@rm -rf $(HANDOFF_TEST) && mkdir -p $(HANDOFF_TEST)
+	@$(call expect_miss,$(HANDOFF_TEST_WRONG_CORNER) && $(HANDOFF_TEST_COMPARE) --subset --out $(HANDOFF_TEST)/wrong_corner.txt \
+	  $(HANDOFF_TEST)/wrong_corner.tsv,1,fast parasitics at the slow corner)
+	@$(call expect_miss,$(HANDOFF_TEST_STALE) && $(HANDOFF_TEST_COMPARE) --subset --out $(HANDOFF_TEST)/stale_netlist.txt \
+	  $(HANDOFF_TEST)/stale_netlist.tsv,1,synthesized netlist with routed parasitics)
+	@$(call expect_miss,$(HANDOFF_TEST_MISSING),1,missing parasitics)
+	@$(call expect_miss,$(HANDOFF_TEST_COMPARE) $(call handoff_result,rize_wf,func,slow_1p08V_125C),1,eleven of twelve sessions missing)
+	@$(call expect_miss,$(HANDOFF_TEST_VIEWS),1,the partition abstract given as the top's)
+	@$(call expect_miss,$(call handoff_gds_session,rize_wf,$(HANDOFF)/wf_beam/wf_beam.gds,$(HANDOFF_TEST)/gds.tsv),1,the partition GDS given as the top's)
+	@$(call expect_miss,$(PYTHON) scripts/handoff/scan_chains.py --top rize_wf --chains 5 \
+	  --partition-chains $(HANDOFF_READBACK)/chains_wf_beam.tsv --out $(HANDOFF_TEST)/chains.tsv \
+	  $(BUILD)/rize_wf/synth/rize_wf.v,1,chains of the unstitched netlist)
+	@$(call expect_miss,$(PYTHON) scripts/handoff/manifest.py --handoff $(HANDOFF) \
+	  --report wf_beam=$(call handoff_signoff,rize_wf)/report.json --report rize_wf=$(call handoff_signoff,rize_wf)/report.json \
+	  --out $(HANDOFF_TEST)/MANIFEST.tsv,1,manifest against the wrong level's sign-off run)
 
 FORCE:

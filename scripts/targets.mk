@@ -136,8 +136,8 @@ check-targets: targets-export $(BUILD)/cells/dont_use.txt
 # Each check must miss on a small bad case, and fail when its input is missing.
 TARGETS_CASES := tests/cases
 expect_miss = $(1) > /dev/null; code=$$?; \
-  if [ $$code -eq $(2) ]; then echo "targets-test: $(3) fails as it should ($$code)"; \
-  else echo "targets-test: $(3) gave $$code, not $(2)"; exit 1; fi
+  if [ $$code -eq $(2) ]; then echo "$@: $(3) fails as it should ($$code)"; \
+  else echo "$@: $(3) gave $$code, not $(2)"; exit 1; fi
 
 targets-test: $(BUILD)/cells/dont_use.txt
 	@$(call expect_miss,$(PYTHON) scripts/check_targets.py utilization --run bad \

@@ -1,0 +1,92 @@
+import hashlib
+import json
+import os
+import re
+
+RUN_TABLE = 'runs/runs.rst'
+
+
+class RunError(Exception):
+    pass
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, 'rb') as handle:
+        for block in iter(lambda: handle.read(1 << 20), b''):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def load(level, path):
+    try:
+        with open(path) as handle:
+            report = json.load(handle)
+    except (OSError, ValueError) as error:
+        raise RunError(f'{level}: sign-off report {path} not read ({error})')
+    if report.get('name') != level:
+        raise RunError(f'{path} is the sign-off run of {report.get("name")}, not of {level}')
+    report['folder'] = os.path.dirname(path)
+    return report
+
+
+def verdict(report):
+    statuses = [check.get('status') for check in report.get('checks', {}).values()]
+    idle = [name for name, check in report.get('checks', {}).items() if check.get('status') == 'n/a']
+    text = f'sign-off {report.get("verdict")}, {statuses.count("pass")} checks passed'
+    if idle:
+        text += f', not applicable: {" ".join(idle)}'
+    if report.get('not_run'):
+        text += f', not run: {" ".join(report["not_run"])}'
+    return text + (', release bars' if report.get('release') else ', without the release bars')
+
+
+# A row of the run table matches on its level, a sign-off stage, the first 12
+# digits of the synthesized netlist's sum and the setup and hold slack as the
+# table rounds them. The latest match is taken, since a partition signed off
+# again on the same netlist repeats its row.
+def run_name(level, report):
+    netlist = report.get('inputs', {}).get(f'build/{level}/synth/{level}.v', '')[:12]
+    figures = report.get('figures', {})
+    if not netlist or 'setup_slack_ns' not in figures or 'hold_slack_ns' not in figures:
+        return None
+    setup = f'{figures["setup_slack_ns"]:+.3f}'
+    hold = f'{figures["hold_slack_ns"]:+.3f}'
+    found = None
+    if not os.path.isfile(RUN_TABLE):
+        return None
+    with open(RUN_TABLE) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) < 8 or words[2] != level or words[-1] != netlist:
+                continue
+            stage = line.split(level, 1)[1]
+            if 'sign-off' in stage and setup in words and hold in words:
+                found = words[0]
+    return found
+
+
+# Project files that sign-off read and that differ in the checkout now
+def changed_inputs(report):
+    changed = []
+    for path, digest in sorted(report.get('inputs', {}).items()):
+        if path.startswith('build/'):
+            continue
+        if not os.path.isfile(path) or sha256(path) != digest:
+            changed.append(path)
+    return changed
+
+
+def label(level, report):
+    run = run_name(level, report)
+    if run:
+        return f'run {run}'
+    return f'the sign-off run in {report["folder"]}, not yet in the run table'
+
+
+def item_value(report, check, name):
+    for item in report.get('checks', {}).get(check, {}).get('items', []):
+        if item.get('name') == name:
+            match = re.match(r'\s*([-+\d.eE]+)', item.get('text', ''))
+            return item, float(match.group(1)) if match else None
+    return None, None

@@ -84,7 +84,12 @@ a count of passed and failed steps in `build/ci/summary.txt`:
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the sign-off command on each
 level, and runs the project's own checks: the scan shift simulation, the four-state reset check,
 flat timing and the targets that the command does not measure. `make handoff` then gathers the GDS,
-abstracts, Liberty views, netlists, parasitics and constraints of both levels in `build/handoff/`.
+abstracts, Liberty views, netlists, parasitics and constraints of both levels in `build/handoff/`
+from the last sign-off run, reads each view back with the tool that takes it (slack of every mode
+and corner within 5 ps of sign-off's, pins, arcs, GDS outline, cell list, scan chains), writes
+`build/handoff/MANIFEST.tsv` with the sum, commit and run of every file, and writes the generated
+tables of the integration notes into `doc/generated/`. `make handoff-test` shows each read-back
+failing on a bad input.
 
 Results of the runs that decided something are kept in `runs/`.
 
@@ -92,6 +97,7 @@ Results of the runs that decided something are kept in `runs/`.
 
 - the IHP SG13G2 PDK at `$PDK_ROOT/ihp-sg13g2`
 - OpenROAD-flow-scripts at `$FLOW_HOME`, OpenROAD and OpenSTA
+- KLayout, which reads the hand-off GDS back
 - the sign-off command `signoff`, whose SIGNOFF PASS alone counts as signed off
 - GNU Make, Python 3 and Tcl
 
@@ -109,8 +115,8 @@ and the step each one runs.
 | `designs/` | design descriptions of both levels for the sign-off command |
 | `constraints/` | timing constraints by level and mode |
 | `flow/` | layout settings and scripts of each level, and those they share |
-| `scripts/` | cell list, placement and floorplan checks, flat timing, scan and reset simulations |
+| `scripts/` | cell list, placement and floorplan checks, flat timing, scan and reset simulations, hand-off |
 | `signoff/` | sign-off configuration, locked limits and open misses |
 | `tools/` | everything that names the team's tools |
 | `runs/` | run table and run records |
-| `doc/` | specification, interface, design review and layout pictures |
+| `doc/` | specification, interface, design review, integration notes and layout pictures |
