@@ -72,3 +72,10 @@ set_input_delay {*}$core -max 10.0 $both_domain_inputs
 set_input_delay {*}$core -min 0.0 $both_domain_inputs
 set_input_delay {*}$fabric -max 10.0 -add_delay $both_domain_inputs
 set_input_delay {*}$fabric -min 0.0 -add_delay $both_domain_inputs
+
+# CORE-RESET CAPTURE
+# The capture flop of the core-reset level in clk_fabric takes rst_core_n as the other domain's
+# reset in every mode, asynchronously, and its two local stages resolve the release. The tester
+# holds the resets steady while it shifts, so the release has no removal relation to clk_fabric
+# here either, as in the functional mode.
+set_false_path -hold -from [get_ports rst_core_n] -to [get_pins {u_cfg_xfer.u_core_level.capture*/RESET_B}]

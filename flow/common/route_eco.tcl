@@ -70,7 +70,16 @@ set before [eco_net_signatures $block]
 set_dont_use $::env(DONT_USE_CELLS)
 
 global_route -start_incremental
-repair_design
+# The flow's Liberty and sign-off's differ in pin capacitance, so repair keeps
+# the margins that the flow's own repair steps take.
+set eco_design_margins {}
+if { [info exists ::env(SLEW_MARGIN)] } {
+  lappend eco_design_margins -slew_margin $::env(SLEW_MARGIN)
+}
+if { [info exists ::env(CAP_MARGIN)] } {
+  lappend eco_design_margins -cap_margin $::env(CAP_MARGIN)
+}
+repair_design {*}$eco_design_margins
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement

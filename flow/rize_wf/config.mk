@@ -82,6 +82,11 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_KEEP_OVERFLOW = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(RIZE_WF_FLOW)/place_report.tcl
+# The flow's Liberty gives lower pin capacitances than sign-off's copy, and a
+# mux select driven over the band read 303 fF against the limit of 300 and a
+# slew of 2.85 ns against 2.51 at sign-off. Repair keeps a tenth in hand.
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
 
 # CLOCK TREE
 # The tree builder takes each partition clock pin as a sink with the

@@ -40,6 +40,28 @@ foreach port [$block getBTerms] {
   }
 }
 
+# BAND CROSSINGS
+source [file join [file dirname [info script]] band_split.tcl]
+
+# BUFFER TREES
+source [file join [file dirname [info script]] fanout_trees.tcl]
+
+# Repair after the tree removed some 900 buffers and joined their loads to
+# the nets upstream, so that 79 nets came to run from one band to the other
+# straight over the partitions, where there are no tracks, and global routing
+# overflowed by 10,000 tracks. The port, band-crossing and tree buffers laid
+# here are kept from removal and resizing; repair may still buffer their nets.
+set kept 0
+foreach inst [$block getInsts] {
+  if { [string match {port_buffer*} [$inst getName]] || [string match {band_buffer*} [$inst getName]] \
+    || [string match {fanout_buffer*} [$inst getName]] } {
+    $inst setDoNotTouch 1
+    incr kept
+  }
+}
+puts "kept buffers: $kept port, band-crossing and tree buffers kept from repair"
+
+
 # INPUT PORTS
 # Each scan input is joined to its chain's first flop by the stitch, after the
 # flow has buffered the ports, so it meets that flop with no buffer between.
@@ -64,35 +86,36 @@ foreach port [$block getBTerms] {
     continue
   }
   set pins [lmap iterm $loads { get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
+  # A kept tree buffer among the loads is released for the insertion only
+  set held [lmap iterm $loads { expr { [[$iterm getInst] isDoNotTouch] ? [$iterm getInst] : [continue] } }]
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
   insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pins -buffer_name port_buffer -net_name port_net
+  foreach inst $held {
+    $inst setDoNotTouch 1
+  }
   puts "input ports: [$port getName] buffered"
 }
-
-# BAND CROSSINGS
-source [file join [file dirname [info script]] band_split.tcl]
-
-# BUFFER TREES
-source [file join [file dirname [info script]] fanout_trees.tcl]
-
-# Repair after the tree removed some 900 buffers and joined their loads to
-# the nets upstream, so that 79 nets came to run from one band to the other
-# straight over the partitions, where there are no tracks, and global routing
-# overflowed by 10,000 tracks. The port, band-crossing and tree buffers laid
-# here are kept from removal and resizing; repair may still buffer their nets.
-set kept 0
 foreach inst [$block getInsts] {
-  if { [string match {port_buffer*} [$inst getName]] || [string match {band_buffer*} [$inst getName]] \
-    || [string match {fanout_buffer*} [$inst getName]] } {
+  if { [string match {port_buffer*} [$inst getName]] } {
     $inst setDoNotTouch 1
-    incr kept
   }
 }
-puts "kept buffers: $kept port, band-crossing and tree buffers kept from repair"
 
+
+# CASE-ANALYSIS PORTS
 # The scan enable and scan mode are held by case analysis in the functional
-# constraints, and repair leaves such nets unbuffered unless told. The
-# router's own command for that is kept with the tools.
+# constraints, so repair takes their nets as constant and leaves them alone,
+# while sign-off checks their slew. scan_mode reaches the reset bypass muxes
+# of all five regions, and one buffer drove them over the strip with 3 ns of
+# slew. The case analysis is lifted for this repair, so that these nets are
+# buffered like any other. The router's own command for port nets is kept
+# with the tools.
+set case_ports [get_ports {scan_mode scan_en}]
+unset_case_analysis $case_ports
 source $::env(CASE_PORT_REPAIR_TCL)
+set_case_analysis 0 $case_ports
 
 # PATHS
 estimate_parasitics -placement
