@@ -9,5 +9,5 @@ These pictures are generated and committed as written. ``make rize_wf-picture`` 
 File                   Layout
 =====================  ========================================================
 ``rize_wf_final.png``  the routed top of run 011, partitions drawn as abstracts
-``wf_beam_final.png``  the routed partition of run 011
+``wf_beam_final.png``  the routed partition of run 012
 =====================  ========================================================
