@@ -129,6 +129,13 @@ export POST_DETAIL_ROUTE_TCL = $(COMMON_FLOW)/route_eco.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # FINISHING
+# Metal fill by the platform's rules outside the partitions, which bring
+# their own. TopMetal2 is left to chip power, so it gets no fill.
+export USE_FILL = 1
+FILL_RULES := $(REPO_ROOT)/build/rize_wf/fill_rules.json
+$(shell mkdir -p $(dir $(FILL_RULES)) && python3 $(COMMON_FLOW)/fill_rules.py \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json $(FILL_RULES) TopMetal2)
+override export FILL_CONFIG = $(FILL_RULES)
 # The partition's layout, from the same database as its abstract
 export ADDITIONAL_GDS = $(WF_BEAM_VIEWS)/wf_beam.gds
 export POST_FINAL_REPORT_TCL = $(COMMON_FLOW)/report_timing.tcl

@@ -122,10 +122,11 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 # FINISHING
 # Metal fill by the platform's rules. Without it the kit's density deck found
 # Metal1 to Metal5 at 7 to 25% of the partition, against at least 35%.
-# TopMetal2 is left to chip power, so it gets no fill.
+# TopMetal2 is left to chip power, so it gets no fill. The platform sets
+# FILL_CONFIG after this file, hence the override.
 export USE_FILL = 1
 FILL_RULES := $(REPO_ROOT)/build/wf_beam/fill_rules.json
 $(shell mkdir -p $(dir $(FILL_RULES)) && python3 $(COMMON_FLOW)/fill_rules.py \
   $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json $(FILL_RULES) TopMetal2)
-export FILL_CONFIG = $(FILL_RULES)
+override export FILL_CONFIG = $(FILL_RULES)
 export POST_FINAL_REPORT_TCL = $(COMMON_FLOW)/report_timing.tcl
