@@ -1,3 +1,6 @@
+source [file join [file dirname [info script]] clock_groups.tcl]
+source [file join [file dirname [info script]] clock_balance.tcl]
+
 # CONSTRAINTS AFTER THE TREE
 # The port budgets count from the mean clock arrival at the registers, which
 # the constraints measure only once the tree is built.

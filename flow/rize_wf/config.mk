@@ -89,16 +89,32 @@ export SLEW_MARGIN = 10
 export CAP_MARGIN = 10
 
 # CLOCK TREE
-# The tree builder takes each partition clock pin as a sink with the
-# insertion delay of the partition's timing view, so the pin is reached that
-# much ahead of the top's registers. Leaf clusters of 8 keep to the Liberty
-# fanout limit. A buffer every 100 um along the strip gave a latency of 7 to
-# 11 ns, and without a skew bound the tree spent 3.7 ns of skew on data paths.
+# A trunk of the strongest approved buffers runs along the band from the
+# clock port as two H-trees, one to the partition clock pins and one to taps
+# for the top's registers, from which the tree builder grows the regional
+# trees. Chains of buffers ahead of each tap and pin driver then bring the
+# top's registers to the partition pin's arrival plus the partition's
+# insertion delay at both corners. Leaf clusters of 8 keep to the Liberty
+# fanout limit, and without a skew bound the builder spent 3.7 ns of skew on
+# data paths.
 export CLOCK_BUFFERS = $(CELL_LIST_CLOCK_BUFFERS)
 export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.25 -no_inverters \
   -buf_list {$(CLOCK_BUFFERS)} -root_buf {$(CLOCK_BUFFERS)} -tree_buf {$(CLOCK_BUFFERS)} \
   -sink_clustering_buffer {$(CLOCK_BUFFERS)}
 export CTS_SNAPSHOTS = 1
+export PRE_CTS_TCL = $(RIZE_WF_FLOW)/clock_trunk.tcl
+export CLOCK_TRUNK_SEGMENT = 900
+export CLOCK_TAP_SPAN = 450
+export CLOCK_TRUNK_WIDTH = Metal2:Metal5 *2
+export CLOCK_TRUNK_SPACING = Metal2:Metal5 *2
+# The specification's budgets for boundary skew weigh the corners against
+# each other when the chains are planned.
+export CLOCK_SKEW_BUDGET = slow 0.2 fast 0.1
+export CLOCK_BALANCE_ROUNDS = 8
+export CLOCK_CHAIN_LONGEST = 24
+# Every chain keeps this much delay, in ns, so that the trim after routing
+# can shorten it too.
+export CLOCK_CHAIN_RESERVE = 0.3
 # The port budgets follow the tree, so repair waits for the constraints to be
 # read again in the hook, which finds them under CONSTRAINTS_SDC because the
 # flow drops SDC_FILE before this stage.
@@ -123,8 +139,12 @@ export POST_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/report_timing.tcl
 # detailed router.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 # Detailed routing can detour a net far round the crowded bands, so slew, load
-# and timing are repaired once more on the extracted routes.
-export POST_DETAIL_ROUTE_TCL = $(COMMON_FLOW)/route_eco.tcl
+# and timing are repaired once more on the extracted routes. Before that the
+# clock chains are trimmed on wires extracted as sign-off extracts them, with
+# the capacitance scaled for each corner.
+export POST_DETAIL_ROUTE_TCL = $(RIZE_WF_FLOW)/after_route.tcl
+export CLOCK_TRIM_ROUNDS = 2
+export CLOCK_CAP_SCALE = slow 1.12 fast 0.88
 # Plain fill cells only, since the decap cells break rule M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
