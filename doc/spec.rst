@@ -961,20 +961,46 @@ whole period less clock-to-output, setup, uncertainty and derating, about
 Hierarchy clock balance
 -----------------------
 
-A partition's clock tree delays its registers by 1.46 to 1.61 ns at the slow
-corner and 0.69 to 0.81 ns at the fast corner (runs/005, on estimated wires).
-The top's tree builder takes each partition clock pin as a sink with that
-insertion delay, read from the partition's timing view for each corner, so
-the pin is reached that much early and the partition's registers line up with
-the top's.
+A partition's clock tree delays its registers by 1.40 to 1.54 ns at the slow
+corner and 0.61 to 0.70 ns at the fast corner (run 012, at global route). The
+skew left between a top register and a partition register on a boundary path
+must stay within 0.2 ns at the slow corner and 0.1 ns at the fast corner. The
+partition's own port registers spread over about 0.10 ns at the slow corner
+and 0.07 ns at the fast one, so the top must place its registers' clock
+within a few tens of ps of each partition's at both corners.
 
-The skew left between a top register and a partition register on a boundary
-path must stay within 0.2 ns at the slow corner and 0.1 ns at the fast corner.
-Half of it is the spread of the partition's tree about its mean, and half
-is the top tree's skew. The routed block reads 0.331 ns at the slow corner
-and 0.213 ns at the fast one (run 011, flat timing), over both budgets, while
-flat setup and hold still pass with +0.448 ns and +0.039 ns. The budget is not
-met and is listed as open.
+The stock tree builder could not do this. Given the partition pins as sinks
+with their insertion delay, it reached them 1.3 ns ahead of the top's
+registers by padding every register branch, had no trunk along the strip,
+and routed its long trunk nets at minimum width: the top's boundary registers
+spread over 0.53 ns once extracted, and the boundary skew was 0.331 ns slow
+and 0.213 ns fast (run 011). Balanced on estimated wires at one corner, it
+stays balanced at neither corner once routed.
+
+The top's clock is therefore distributed by plan (runs/013):
+
+* From the north-centre clock pin two H-trees of buf_16 run in the middle row
+  of the north band, with repeaters at most 900 um apart on a rule of double
+  width and spacing on Metal2 to Metal5. One ends in a driver beside each
+  partition clock pin. The other feeds taps along the band at most 450 um
+  apart, and drops in the channels and the west end feed taps in the south
+  band. The tree builder grows regional trees from the taps only. clk_fabric
+  keeps a tree of its own from the tree builder.
+* After the tree, chains of approved buffers ahead of each tap and each pin
+  driver bring every group to one target at both corners: a tap's time is the
+  mean late arrival at its registers, and a pin's the pin's arrival plus the
+  partition's insertion delay from its timing view of that corner, derated.
+  The corners are weighted by their budgets. Delay that every tap needs goes
+  into a chain ahead of the register trunk, which paths between the top's
+  registers share.
+* After detailed routing the top is extracted as sign-off extracts it, the
+  chains are planned again, and only the changed nets are routed again.
+
+A chain adds about 2.3 times as much delay at the slow corner as at the fast
+one, as does the partition's tree, while the trunk wires scale less, so the
+groups cannot all meet both targets exactly. Checked by the project's skew
+script on the routed block with sign-off's parasitics, no functional
+partition pin is over either budget (runs/013).
 
 Hold buffers
 ------------

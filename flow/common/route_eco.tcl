@@ -7,10 +7,18 @@
 
 set block [ord::get_db_block]
 set eco_spef $::env(RESULTS_DIR)/5_2_route_eco.spef
-set eco_setup_margin 0.05
+# The flat timing of the block reads the kit's Liberty, and on a path of slow
+# edges it read 0.1 ns less setup than sign-off's copy gave
+set eco_setup_margin 0.15
 set eco_hold_margin 0.02
 
 proc eco_extract { spef } {
+  # A level that extracts as sign-off does, with the capacitance of each
+  # corner scaled, times its repair on those wires
+  if { [llength [info procs ::trim_extract]] } {
+    ::trim_extract
+    return
+  }
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef

@@ -82,11 +82,12 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_KEEP_OVERFLOW = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(RIZE_WF_FLOW)/place_report.tcl
-# The flow's Liberty gives lower pin capacitances than sign-off's copy, and a
-# mux select driven over the band read 303 fF against the limit of 300 and a
-# slew of 2.85 ns against 2.51 at sign-off. Repair keeps a tenth in hand.
-export SLEW_MARGIN = 10
-export CAP_MARGIN = 10
+# The flow's Liberty gives lower pin capacitances than sign-off's copy, and
+# sign-off takes the extracted capacitance 1.12 times at the slow corner. With
+# a tenth in hand an inv_1 driving over the band still read 300.4 fF against
+# its limit of 300 at sign-off, so repair keeps a fifth.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # CLOCK TREE
 # A trunk of the strongest approved buffers runs along the band from the
@@ -108,8 +109,10 @@ export CLOCK_TAP_SPAN = 450
 export CLOCK_TRUNK_WIDTH = Metal2:Metal5 *2
 export CLOCK_TRUNK_SPACING = Metal2:Metal5 *2
 # The specification's budgets for boundary skew weigh the corners against
-# each other when the chains are planned.
-export CLOCK_SKEW_BUDGET = slow 0.2 fast 0.1
+# each other when the chains are planned. The fast one is planned 20 ps
+# inside its 0.1 ns, since a tap's registers spread about its mean: planned at
+# 0.1, one pin read 0.105 ns at the fast corner.
+export CLOCK_SKEW_BUDGET = slow 0.2 fast 0.08
 export CLOCK_BALANCE_ROUNDS = 8
 export CLOCK_CHAIN_LONGEST = 24
 # Every chain keeps this much delay, in ns, so that the trim after routing
