@@ -260,6 +260,76 @@ changes held. These cases did not.
      - Response times table of the Rize-WF interface corrected.
      - none needed
 
+The signed-off two-MAC design of run 011 was then read again against the
+requirements and the plan's revision after the first synthesis. F1 to F6
+came from that reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 32 23
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - NUM_MACS was 2, while the plan's rule takes the count nearest the
+       size estimate: 28,600 cells a partition at one MAC against 38,100 at
+       two and the estimate of 18,000. The workload bar of 0.995 samples a
+       cycle misstated the requirements for one MAC.
+     - high
+     - NUM_MACS is 1, and the workload bar 0.495 (half a sample a cycle,
+       less 1%). Other counts elaborate with the define WF_NUM_MACS. Slot,
+       latency and rate at each count are in the Rize-WF specification,
+       NUM_MACS.
+     - |workload| at one MAC (0.5038 from the third line); CI steps
+       ``macs2-rize_wf`` and ``macs3-rize_wf`` (rate 0.9999, the 90-cycle
+       latency asserted at two MACs)
+   * - F2
+     - The routed partition filled 49.2% of its core against the
+       specification's 52%, since the outline allowed 18% for the tree and
+       repair and they took 6.7%.
+     - medium
+     - Outline derived again from the one-MAC synthesis with the growth of
+       run 011: 1,620.00 x 1,398.60 um, 36.00 um channels, strip at 4.5:1.
+     - utilization script, 52.5% (runs/012), now judged within one point
+   * - F3
+     - The top's stock clock tree had 3.9 ns of latency and 0.5 ns of skew,
+       and the boundary skew was 0.331 ns slow and 0.213 ns fast against
+       0.2 and 0.1 ns.
+     - high
+     - Planned distribution: trunks in the north band to the partition pins
+       and to regional taps, chains aimed at the partitions' insertion
+       delay at both corners, a trim on the routed wires (Rize-WF
+       specification, Hierarchy clock balance).
+     - skew script on the routed block, now judged: 0.171 ns slow and
+       0.091 ns fast, no functional pin over (runs/013)
+   * - F4
+     - The partition's logic formed one dense mass, with empty rows west and
+       under the SRAM column, and global routing ended 53 tracks over at
+       the mouth of the south SRAM pin channel.
+     - medium
+     - Placement density 0.40 against 0.55, and pin channels of 24 rows
+       against 20, since all of a pair's SRAM nets leave through the
+       channel's west mouth.
+     - global route of run 012, no overflow; partition picture
+   * - F5
+     - Case S1 was open.
+     - medium
+     - Settled as something the block cannot give (S1 above, and the
+       Rize-WF interface, Line identity).
+     - |core_reset|, |line_errors|
+   * - F6
+     - The top's layout did not synthesize the top again when the RTL
+       changed; the bench's failure message printed ps labelled ns; the
+       ENABLE fix's reliance on the capture flop was not listed with the
+       pulse it needs.
+     - low
+     - The top's layout depends on its synthesized netlist; the message
+       prints ns; S2 above lists the shortest pulse from the kit's Liberty.
+     - make dependency; bench runs
+
 The bench runs are selected by the plusargs shown, as listed for the top's
 sign-off.
 

@@ -764,15 +764,18 @@ north band overflowed.
 RTL freeze
 ----------
 
-The RTL is frozen at commit b919609. From here on an RTL change needs a reason
-from a report, a review or a failing test, written in its commit.
+The RTL was first frozen at commit b919609 with two MACs. It was changed after
+that freeze once, for the reason the plan's revision gives: the count of MACs
+nearest the size estimate is one (commit bd68225). The RTL is frozen again at
+commit bd68225. From here on an RTL change needs a reason from a report, a
+review or a failing test, written in its commit.
 
-The frozen partition synthesizes to 38,038 cells, within 0.1% of the first
-synthesis, so the outline above stands. Measured on the routed partition
-(run 011), the standard cells take 669,855 um2 after scan, the clock tree and
-repair, 20.5% over synthesis against the 31.1% that the outline allows (the
-scan flops and 18%), and cells and SRAMs fill 49.2% of the core. The top's
-cells fill 23.6% of the core outside the partitions. The frozen outline is:
+At one MAC the partition synthesizes to 28,273 cells (26,983 logic cells and
+registers without buffers and ties), and the top to 11,413. Measured on the
+routed partition (runs/012), the standard cells take 568,357 um2 after scan,
+the clock tree and repair, 24.5% over synthesis against the 22.1% that the
+outline allows (the scan flops and 6.7%), and cells and SRAMs fill 52.5% of
+the core. The partition has 33,280 placed cells. The frozen outline is:
 
 .. list-table::
    :header-rows: 1
@@ -781,9 +784,11 @@ cells fill 23.6% of the core outside the partitions. The frozen outline is:
    * - Outline
      - Size
    * - partition
-     - 1,741.92 x 1,504.44 um (2.62 mm2), core 1,732.32 x 1,489.32 um
+     - 1,620.00 x 1,398.60 um (2,265,732 um2), core 1,610.40 x 1,383.48 um
+       (2,227,956 um2)
    * - die
-     - 7,314.24 x 1,625.40 um (11.89 mm2), 4.5000:1
+     - 6,838.08 x 1,519.56 um (10,390,873 um2, 10.39 mm2), 4.5000:1, core
+       6,837.12 x 1,512.00 um (10,337,725 um2)
 
 Inside a partition
 ------------------

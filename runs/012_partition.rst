@@ -72,3 +72,14 @@ mutants caught, all and control        93.3%, 85%               90%, 95%
 The worst hold is the removal of ``u_rst_sync.held`` from ``rst_core_n`` in shift mode at the
 fast corner, with the port's input delay of 0; at the top the raw reset reaches the pin through
 the top's wires and buffers. The functional hold is +0.079 ns, into SRAM data pins.
+
+With metal fill
+---------------
+
+The partition was then laid out again with metal fill by the flow platform's rules, TopMetal2 left
+out (commit 6a8b9f5, run 014), and signed off again whole with ``--record``. Every recorded figure
+came out the same, since extraction does not read the fill::
+
+   SIGNOFF PASS wf_beam: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+That layout is the one the top of run 013 holds.

@@ -29,4 +29,7 @@ run  id                   level    stage reached              WNS (ns)  TNS (ns)
 011  011_final_signoff    wf_beam  sign-off                   +0.790    0         +0.046     53        0    1,270,265   49.2%        c63a1d525d8e
 011  011_final_signoff    rize_wf  sign-off                   +0.475    0         +0.062     697       0    317,894     23.6%        62bd42fa7d59
 012  012_partition        wf_beam  GDS, sign-off              +1.425    0         +0.007     0         0    1,168,767   52.5%        7a57e7ee2cd6
+012  012_partition        wf_beam  GDS with fill, sign-off    +1.425    0         +0.007     0         0    1,168,767   52.5%        7a57e7ee2cd6
+013  013_clock_trunk      rize_wf  GDS, sign-off              +0.919    0         +0.056     528       0    319,721     25.1%        612f0d048f73
+014  014_extra_drc        wf_beam  extra rules; density miss  n/a       n/a       n/a        n/a       0    n/a         n/a          n/a
 ===  ===================  =======  =========================  ========  ========  =========  ========  ===  ==========  ===========  ============

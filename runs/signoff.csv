@@ -1,19 +1,19 @@
 name,figure,value
-rize_wf,bench_cycles,24578
-rize_wf,bench_samples_per_cycle,0.9999
-rize_wf,cell_area_um2,317894
-rize_wf,core_area_um2,1.18317e+07
-rize_wf,die_area_um2,1.18886e+07
-rize_wf,excepted_endpoints,11797
-rize_wf,exceptions,14
-rize_wf,hold_slack_ns,0.062037
+rize_wf,bench_cycles,16261
+rize_wf,bench_samples_per_cycle,0.5038
+rize_wf,cell_area_um2,319721
+rize_wf,core_area_um2,1.03363e+07
+rize_wf,die_area_um2,1.03909e+07
+rize_wf,excepted_endpoints,11798
+rize_wf,exceptions,15
+rize_wf,hold_slack_ns,0.056293
 rize_wf,max_delays_ns,67.333
 rize_wf,period_ns,8.333
-rize_wf,power_mw,105.546
-rize_wf,setup_slack_ns,0.47481
+rize_wf,power_mw,81.7486
+rize_wf,setup_slack_ns,0.918556
 rize_wf,synth_cells,11387
 rize_wf,timed_endpoints,20925
-rize_wf,wire_length_um,1.91281e+06
+rize_wf,wire_length_um,1.86333e+06
 wf_beam,bench_cycles,16261
 wf_beam,bench_samples_per_cycle,0.5038
 wf_beam,cell_area_um2,568357
