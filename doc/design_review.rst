@@ -112,14 +112,14 @@ and each fix is part of the current design.
        300 boundary inputs took 17,600 to 22,100 um2 against a top budget of
        about 18,100 um2.
      - high
-     - The top's tree builder takes each partition clock pin as a sink with
-       the partition's insertion delay for each corner. The skew left over is
-       budgeted in the specification.
-     - flat timing script on the routed block (run 011): +0.448 ns setup
-       and +0.039 ns hold, with 21 hold misses before the top's repair and
-       none on a path between the levels. The top's hold buffers take 1.95%
-       of its cell area. The boundary skew is 0.331 ns at the slow corner,
-       over the specification's 0.2 ns, and stays open.
+     - The top's clock is planned so that each partition clock pin leads
+       the top's registers by the partition's insertion delay at both
+       corners (Rize-WF specification, Hierarchy clock balance; F3 below).
+       The skew left over is budgeted in the specification.
+     - flat timing script on the routed block (runs/013): +0.760 ns setup
+       and +0.034 ns hold. The top's hold buffers take 1.35% of its cell
+       area. The boundary skew is 0.171 ns slow and 0.091 ns fast, within
+       the budgets (run 011 with the stock tree: 0.331 and 0.213 ns).
    * - C1
      - No partition port carried the commit or drop decision. With beam 3 in
        place of beam 2 in the last gate, the beams could hold different lines
