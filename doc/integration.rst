@@ -1,0 +1,289 @@
+=========================
+Rize-WF integration notes
+=========================
+
+Rize-WF is one hard block, ``rize_wf``, that stands in a strip between the
+beamformer to the north and the velocity estimator to the south. It holds four
+copies of the hardened partition ``wf_beam`` and is placed in R0. Its ports and
+their protocols are specified in the Rize-WF interface, Top-level ports, and
+its timing plan in the Rize-WF specification, Timing budgets.
+
+The figures here are from the sign-off runs of the frozen design, one
+projection MAC per partition: run 012 for the partition and run 013 for the
+top. The tables and the paragraphs that introduce them are written by
+``make handoff`` from the hand-off files and the sign-off reports, and each
+names the run it comes from.
+
+.. include:: generated/run_rize_wf.rst
+
+
+Views
+=====
+
+``make handoff`` gathers the views of both levels from the last sign-off run
+and builds nothing. Each view is then read back by the tool that takes it, and
+the manifest of the hand-off lists every file with its sha256, the commit of the
+checkout and whether it was clean, the sign-off run with its verdict, and the
+result of each read-back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 24 28 28
+
+   * - View
+     - Files, for each level
+     - Taken from
+     - Read back by
+   * - GDS
+     - ``LEVEL.gds``
+     - the final layout, the file that sign-off judged
+     - the layout viewer: top cell, outline, shapes outside it
+   * - abstract
+     - ``LEVEL.lef``
+     - the router, from the final database
+     - the router: every signal pin against the final DEF, supply pins,
+       obstructions
+   * - Liberty, slow, typical and fast
+     - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - the router's timing model, one corner a session
+     - the router: pins against the abstract, arcs by kind
+   * - netlist
+     - ``LEVEL.v``
+     - sign-off's netlist of the final layout, without supplies or physical
+       cells
+     - the timer with the parasitics, the cell-list check, the scan chain
+       trace
+   * - netlist with supplies and physical cells
+     - ``LEVEL.pg.v``
+     - the router, from the final DEF
+     - the cell-list check
+   * - parasitics
+     - ``LEVEL_CORNER.spef`` for the three corners
+     - sign-off's extraction
+     - the timer
+   * - constraints
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - the committed constraints that sign-off read
+     - the timer
+
+The timer reads each level's netlist, the parasitics of a corner and the
+constraints of a mode with the corner's Liberty, and the partition's Liberty
+view at the top. It must find the worst setup and hold slack of every mode and
+corner within 5 ps of sign-off's, which is well above the rounding of either
+program and well below the shift that parasitics of the wrong corner give.
+
+Notes for the chip's own timing:
+
+* Sign-off and the read-back time the cells and SRAMs with the layout flow
+  platform's copies of the kit's Liberty. The layout flow and the partition's
+  Liberty views used the kit's reference copies, which differ in pin
+  capacitance. The SRAM has no fast view at -40 C, and the one at -55 C is
+  used.
+* The parasitics of the slow and fast corners are the nominal extraction with
+  its capacitance scaled by 1.12 and 0.88, which the capacitance unit in each
+  file's header carries.
+* The constraints set each port budget against the mean clock arrival at the
+  block's registers through the sign-off command's port-budget procedure,
+  which they read at run time. A timer without it can read the constraints as
+  the read-back wrote them out for each mode and corner, in which each budget
+  names its reference register.
+* The top's Liberty views were written from the layout flow's final database
+  and its own extraction. They are read back for their pins and arcs, and
+  their delays are not compared with sign-off.
+
+
+Pins
+====
+
+All functional inputs go into flops and all functional outputs come from flops
+(Rize-WF interface, Top-level ports). A budget is the delay that the chip may
+take outside the block, counted from the mean clock arrival at the block's
+registers, as set out in the Rize-WF specification, Timing budgets, Port paths.
+Pins of one bus that share an edge, a layer and a budget are given as one row.
+
+.. include:: generated/pins_rize_wf.rst
+
+
+Clocks
+======
+
+``clk_core`` enters at the north centre and ``clk_fabric`` on the west edge,
+each with the period of each mode given in the pin table. The two are
+asynchronous, and every crossing between them is synchronized inside the block.
+Frequencies and uncertainties are given in the Rize-WF specification, Clocks.
+
+The top's tree drives each partition's clock pin early by the partition's own
+insertion delay, so that the partition's registers line up with the top's
+(Rize-WF specification, Hierarchy clock balance). The top's Liberty views carry
+the insertion delay of the whole block as their minimum and maximum clock tree
+path arcs, which the chip's tree builder balances against.
+
+.. include:: generated/clocks_rize_wf.rst
+
+
+Resets
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 35 25
+
+   * - Reset
+     - Asserted
+     - Released
+     - Timed as
+   * - ``rst_core_n``
+     - at any time, asynchronously
+     - at any time. Each partition and each group of top stages has its own
+       synchronizer, and the logic leaves reset on the second clk_core edge
+       (third if a synchronizer flop goes metastable)
+     - unclocked in func mode, with a bound inside the block from the pin to
+       each partition's synchronizer (pin table). In shift mode an input of
+       both clocks
+   * - ``rst_fabric_n``
+     - at any time, asynchronously
+     - synchronously to clk_fabric by the system, as the AHB HRESETn
+     - an input of clk_fabric in func mode, with a bound to the capture flop
+       of its level in clk_core. In shift mode an input of both clocks
+
+The synchronizers are bypassed while ``scan_mode`` is 1, so that scan controls
+both resets from the pins. Each reset also reaches the other domain as a level.
+The times from each reset to what is seen at the ports and registers are listed
+in the Rize-WF interface, Response times, and the release of each in the
+Rize-WF specification, Resets.
+
+
+Scan
+====
+
+Every flop is a scan flop, and chains stay within one clock domain, so no
+lockup latch is needed. Chains 0 to 3 run on clk_core. Each enters ``u_beam0``
+from ``scan_in`` on the west edge, passes through the four partitions from
+west to east, and takes a quarter of the top's core flops on its way back to
+``scan_out`` on the west edge. Chain 4 holds the fabric flops. The order of the
+top's flops follows their placement. The SRAMs are not scanned. The clock
+gates' test enable is ``scan_en``.
+
+In shift mode ``scan_mode`` is held at 1, both clocks run at the shift period
+of the pin table, and ``scan_en`` is 1 while the chains shift. The shift mode's
+constraints leave ``scan_en`` free, so a capture at the shift clock is timed as
+well. No capture at speed is constrained. A shift through every chain of both
+levels was simulated on the signed-off netlists of runs 012 and 013.
+
+.. include:: generated/scan_rize_wf.rst
+
+
+Power
+=====
+
+The block has one supply domain, ``VDD`` and ``VSS``. The grid of each level
+is set out in the Rize-WF specification, Power grid. Metal1 rails run in the
+rows, Metal5 stripes along the bands and over the SRAMs, and TopMetal1 stripes
+on the partitions' supply pitch, which are the block's supply pins. TopMetal2
+is left to chip power, and chip power connects to the block with TopVia2 on
+the TopMetal1 pin shapes. These are the stripes in both bands over the whole
+width and the stripes that run the full height in the west end and in the
+channels (table of supply pins under Pins). The Metal1 and Metal5 shapes on the
+east edge are the ends of the bands' rails and stripes at the outline.
+
+The block's budget for static drop is 2% per rail, of which 1.2% is given to
+the partition and 0.8% to the top (Rize-WF specification, Power grid). The drop
+in the chip's grid up to the TopMetal1 pins comes on top of it. Sign-off takes
+every pin shape as an ideal source, so the figures below hold only where the
+chip feeds every TopMetal1 pin shape of the block.
+
+.. include:: generated/power_rize_wf.rst
+
+
+Floorplan, keep-outs and routing
+================================
+
+The abstract closes every layer that the block routes on over its whole
+outline, and its signal pins stand on the outline (pin table). Chip signals
+therefore do not cross the block, and the only chip wiring over it is power on
+TopMetal2. No signal pin stands on the east edge. Any shapes of the GDS beyond
+the outline are given below, and the chip must keep them clear of its own.
+
+Inside the block the partitions route on Metal1 to Metal5 and give those layers
+up over their area, and the top routes along the bands on Metal2 to Metal5 and
+up to TopMetal1. The channels between the partitions must stay within the
+40 um that the outline was derived with (Rize-WF specification, Floorplan).
+They belong to the block, carry its full-height supply stripes and take no chip
+cells or wires.
+
+.. include:: generated/floorplan_rize_wf.rst
+
+
+Cell list
+=========
+
+Product qualification approves only a subset of the SG13G2 library, and the kit
+itself is left untouched. A set-up script reads the installed Liberty at build
+time and writes the approved list with the reason for each exclusion. The list
+binds every cell in the block, and it binds any cell that the chip adds on the
+block's ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Stage
+     - How the list is applied
+   * - set-up
+     - The excluded cells, the clock buffers and inverters of the tree builder,
+       and the cells kept to data paths are written at build time from the
+       kit's Liberty of every corner.
+   * - synthesis
+     - The excluded cells are marked as not to be used. The kit marks the
+       clock gate cell so, but the RTL places it on purpose and the list
+       approves it as a clock gate.
+   * - layout
+     - The excluded cells are the flow's ``DONT_USE_CELLS``, and the tree
+       builder takes only the clock buffers of the list (``CTS_BUF_LIST``),
+       which leave out buf_1 and inv_1. Hold is repaired with plain buffers,
+       since delay cells are excluded.
+   * - check
+     - The cell-list check reads each level's final netlists and fails on any
+       instance outside the list, or on a data-only cell in a clock tree. It
+       passed on both levels in run 013 and on the hand-off netlists.
+
+.. include:: generated/cell_list.rst
+
+
+SRAMs
+=====
+
+Each partition holds four single-port 512 x 64 SRAMs with bit mask
+(``RM_IHPSG13_1P_512x64_c2_bm_bist``), sixteen in the block. The RTL ties off
+each macro's BIST port: ``A_BIST_EN`` and ``A_BIST_CLK`` are 0, and so are the
+BIST enables, address, data and mask. ``A_DLY`` is tied high for the long
+internal delay that the datasheet asks for.
+
+This leaves the memories to the chip's test. They are not in the scan chains,
+and their BIST port cannot be reached from outside the block. A chip memory
+test must therefore run through the data path, from the beamformer input to the
+result output, unless a later RTL change brings the BIST ports out.
+
+
+Open items
+==========
+
+Each item names the run in which it was last measured.
+
+* The kit's density rules are not met. With the flow platform's metal fill the
+  partition reads Activ 32.8% and Metal1 to Metal5 22.3 to 34.4% against a
+  minimum of 35%, and TopMetal2 has no fill, since it is left to chip power
+  (run 014). The chip's fill and power grid must bring the block's area to the
+  density rules. The kit's extra rules found no marker (run 014).
+* The ENABLE fix relies on the fabric's capture flop of the core-reset level
+  seeing every ``rst_core_n`` pulse that resets core flops: keep core reset
+  pulses well above the flop's minimum pulse width of 0.18 to 0.85 ns at the
+  slow corner (Rize-WF design review, S2).
+* In shift mode the resets are to be held steady while the chains shift; the
+  capture flop of the core-reset level has no removal check against
+  ``rst_core_n`` in that mode, as in the functional one.
+* After a core reset or a dropped line the result link realigns on
+  ``res_first`` but carries no line number, since the input link carries
+  none (Rize-WF interface, Line identity).
+* The release run of the sign-off command has not been made, since the
+  locked limits give no goal for the die area of either level.
