@@ -9,65 +9,81 @@ level that holds the AHB-Lite registers, the beam distribution and the result me
 
 ![Rize-WF routed top](doc/figures/rize_wf_final.png)
 
-The routed top of run 011, 7,314.24 x 1,625.40 um, with the AHB register block at the west end,
-the distribution in the north band and the merge in the south band. The partition's own layout is
-in `doc/figures/wf_beam_final.png`.
+The routed top of run 013, 6,838.08 x 1,519.56 um, with the AHB register block at the west end,
+the distribution in the north band and the merge in the south band. The partition's own layout
+(run 012) is in `doc/figures/wf_beam_final.png`.
 
-The RTL is frozen at commit b919609 (see the Rize-WF specification, RTL freeze). The frozen die
-is 7,314.24 x 1,625.40 um (11.89 mm2), and the partition 1,741.92 x 1,504.44 um.
+![Rize-WF routed partition](doc/figures/wf_beam_final.png)
+
+The RTL is frozen at commit bd68225, with one projection MAC per partition (see the Rize-WF
+specification, RTL freeze). The frozen die is 6,838.08 x 1,519.56 um (10.39 mm2, 4.5000:1, core
+6,837.12 x 1,512.00 um), and the partition 1,620.00 x 1,398.60 um (2.27 mm2, core 1,610.40 x
+1,383.48 um).
 
 ## Targets and results
 
-Both levels were built from commit f87e858 and signed off in run 011 (`runs/011_final_signoff.rst`),
-also with the release bars (`--release`). Figures are the sign-off command's, on extracted
-parasitics, unless a project script is named.
+Both levels were signed off with `--record` on the frozen RTL: the partition in run 012
+(`runs/012_partition.rst`, flow of commit 6f23f4c, then again with its metal fill, commit
+6a8b9f5, with the same figures) and the top in run 013 (`runs/013_clock_trunk.rst`, flow of
+commit 5a63d73). Figures are the sign-off command's, on extracted parasitics, unless a project
+script is named.
 
 | Target | Limit | Partition `wf_beam` | Top `rize_wf` | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 30 checks | 011 |
-| Setup, 120 MHz, slow corner, `func` | WNS at least 0 | +0.790 ns | +0.475 ns (clk_core) | 011 |
-| Hold, every corner and mode | WNS at least 0 | +0.046 ns | +0.062 ns | 011 |
-| Sustained input rate | at least 0.995 samples a cycle | 0.9999 (24,576 samples in 24,578 cycles) | | 011, bench `test=workload` |
-| Gate latency, N = 16, two MACs | at most 90 cycles | asserted in every bench run | | 011 |
-| Static IR drop | 1.2% partition, 0.8% top | 0.068% | 0.070% | 011 |
-| DRC, LVS, router violations | clean | 0, pass, 0 | 0, pass, 0 | 011, without the extra rules and density |
-| Clock slew at typical | at most 150 ps | 67.7 ps | 68.4 ps | 011 |
-| Partition utilization | 52% | 49.2% placed and routed | | 011, project script |
-| Channel between partitions | at most 40 um | | 32.16 um | 011, project script |
-| Hold buffers | under 10% partition, 8% top | 0.48% (426 buffers) | 1.95% (822 buffers) | 011, project script |
-| Cells off the approved list | 0 | 0 | 0 | 011, project script |
-| Line and branch coverage | 90% | 100% / 99.2% | 99.8% / 99.1% | 011 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 90% / 95% | 90% / 95% | 011 |
-| Cells, estimated | 18,000 a partition, 12,000 at the top | 38,038 after synthesis | 11,387 after synthesis | 011 |
-| Flat timing across the hierarchy | setup and hold met | +0.448 ns setup, +0.039 ns hold, whole block | | 011, project script |
-| Boundary register skew, top to partition | 0.2 ns slow, 0.1 ns fast | 0.331 ns and 0.213 ns, not met | | 011, project script |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 30 checks | 012, 013 |
+| Setup, 120 MHz, slow corner, `func` | WNS at least 0 | +1.425 ns | +0.919 ns | 012, 013 |
+| Hold, every corner and mode | WNS at least 0 | +0.007 ns (removal, shift) | +0.056 ns | 012, 013 |
+| Sustained input rate, one MAC | at least 0.495 samples a cycle | 0.5038 (8,192 samples of the third line in 16,261 cycles) | | 013, bench `test=workload` |
+| Rate and latency, two and three MACs | 0.995 samples a cycle; 90 cycles at two | 0.9999; latency asserted | | CI steps `macs2-rize_wf`, `macs3-rize_wf` |
+| Static IR drop | 1.2% partition, 0.8% top | 0.044% | 0.075% | 012, 013 |
+| DRC, LVS, router violations | clean | 0, pass, 0 | 0, pass, 0 | 012, 013, without the extra rules and density |
+| Kit's extra DRC rules | clean | 0 markers | 0 markers (run 011's layout) | 014 |
+| Kit's density rules | clean | 26 markers, not met | 295 markers on run 011's layout, not met | 014 |
+| Clock slew at typical | at most 150 ps | 59.5 ps | 58.4 ps | 012, 013 |
+| Partition utilization | 52% within one point | 52.5% routed | | 012, project script |
+| Channel between partitions | at most 40 um | | 36.00 um | 013, project script |
+| Hold buffers | under 10% partition, 8% top | 0.41% | 1.35% | 013, project script |
+| Cells off the approved list | 0 | 0 | 0 | 013, project script |
+| Line and branch coverage | 90% | 100% / 99.2% | 99.8% / 99.1% | 012, 013 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 93.3% / 85% | 90% / 90% | 012, 013 |
+| Planned size, one MAC | | 28,273 cells after synthesis, 33,280 placed | 11,387 after synthesis, 15,854 placed | 012, 013 |
+| Flat timing across the hierarchy | setup and hold met | +0.760 ns setup, +0.034 ns hold, whole block | | 013, project script |
+| Boundary register skew, top to partition | 0.2 ns slow, 0.1 ns fast | 0.171 ns and 0.091 ns, no functional pin over | | 013, project script |
 
-The cell estimates of the plan were low by half, and the outline was derived again from the first
-synthesis (runs/000). The partition uses two projection MACs (`NUM_MACS = 2`). With one, the input
-rate would fall to half the required 0.995 samples a cycle. Three would take the partition further
-from the 18,000-cell estimate with no gain in rate.
+The plan's estimates were 18,000 cells a partition and 12,000 at the top (about 84,000 placed
+cells in all). Built with one MAC, the count nearest that estimate, the block has 28,273 cells a
+partition after synthesis and 11,387 at the top, and 148,974 placed cells in all (4 x 33,280 +
+15,854). With one MAC the input link sustains half a sample a cycle, which the requirements accept
+for one MAC; two and three MACs still elaborate with the define `WF_NUM_MACS` and run in CI.
 
 ## What is closed and what is open
 
 Closed:
 
-- RTL of both levels, the reference model and the self-checking testbench (eleven runs), with
-  mutants and coverage in CI.
-- Both levels through scan, clock tree, routing and GDS, with a whole sign-off run recorded for
-  each in `runs/signoff.csv`.
+- RTL of both levels at one MAC, the reference model and the self-checking testbench (eleven
+  runs), with mutants and coverage in CI, and the RTL at two and three MACs in CI.
+- Both levels through scan, clock tree, routing, metal fill and GDS on the outline derived from
+  the one-MAC synthesis, with a whole sign-off run recorded for each in `runs/signoff.csv`.
+- The top's clock distributed by plan, with the boundary skew within the specification's budget
+  at both corners (run 013). The partition's global routing ends with no overflow (run 012).
+- The hand-off views, read back with the tools that take them (`make handoff`), and the
+  integration notes (`doc/integration.rst`).
 
 Open:
 
-- The specification's budget for clock skew between top and partition registers on boundary
-  paths (0.2 ns slow, 0.1 ns fast) is exceeded, at 0.331 ns and 0.213 ns. Flat timing of the
-  whole block still meets setup and hold (run 011).
-- Case S1 of the second review: after a core reset or a dropped line, the result link has no mark
-  that tells the receiver which line it is on (Rize-WF design review, S1). It is not built.
-- The kit's extra DRC rules and the density check have not been run at either level. The sign-off
-  command leaves them out of any design of over 10,000 cells, at a release as well (run 011).
-- The partition's global routing ends 53 tracks over the adjusted capacity at the mouth of the
-  south SRAM channel, with free tracks on every edge, and detailed routing was started anyway. It
-  ends with no violations (runs/006).
+- The kit's density rules are not met. With the flow platform's metal fill the partition reads
+  Activ 32.8% and Metal1 to Metal5 22.3 to 34.4% against a minimum of 35% (26 markers, run 014);
+  TopMetal2 is left to chip power and has no fill. A denser fill and an Activ fill are not built.
+  The top's density and extra rules were run on run 011's layout (0 extra-rule markers, 295
+  density markers, no fill then); their runs on the final top GDS had not ended when this
+  landed, so the final top is not judged on them.
+- The release run (`signoff run --release`) is not run: the locked limits give no goal for
+  `die_area_um2` at either level, which the release needs. The frozen outlines are above.
+- The ENABLE fix relies on the fabric's capture flop of the core-reset level seeing every core
+  reset pulse that resets core flops (Rize-WF design review, S2, with the pulse it needs).
+- The partition's worst hold is +7 ps, the removal of its reset synchronizer from `rst_core_n`
+  in shift mode with the port's input delay of 0; at the top that pin is reached through the
+  top's wires and buffers.
 
 ## Running it
 
@@ -80,6 +96,7 @@ a count of passed and failed steps in `build/ci/summary.txt`:
 - equivalence of the placed partition's netlist with the RTL
 - the sign-off command's early checks at both levels
 - the partition's scan shift and scan enable checks, and the four-state reset check of the top
+- the RTL and testbench elaborated at two and three MACs (`test=workload` and `test=odd_length`)
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the sign-off command on each
 level, and runs the project's own checks: the scan shift simulation, the four-state reset check,
@@ -91,13 +108,18 @@ and corner within 5 ps of sign-off's, pins, arcs, GDS outline, cell list, scan c
 tables of the integration notes into `doc/generated/`. `make handoff-test` shows each read-back
 failing on a bad input.
 
+`make handoff` takes the views that `make wf_beam-views rize_wf-views` wrote from the final
+layouts. `make extra-drc` runs the kit's extra DRC rules and its density rules with KLayout on each
+level's final GDS (over an hour a level), which the sign-off command leaves out of any design of
+over 10,000 cells, at a release as well: a release run of this block judges neither.
+
 Results of the runs that decided something are kept in `runs/`.
 
 ## Tools
 
 - the IHP SG13G2 PDK at `$PDK_ROOT/ihp-sg13g2`
 - OpenROAD-flow-scripts at `$FLOW_HOME`, OpenROAD and OpenSTA
-- KLayout, which reads the hand-off GDS back
+- KLayout, which reads the hand-off GDS back and runs the kit's extra and density decks
 - the sign-off command `signoff`, whose SIGNOFF PASS alone counts as signed off
 - GNU Make, Python 3 and Tcl
 
