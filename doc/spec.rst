@@ -1046,8 +1046,9 @@ derating, and the shares are of the areas above.
 Without the insertion delay at the partition pins the boundary inputs alone
 would take all of the top's budget. After the partition's tree, with the SRAM
 clock 0.47 to 0.53 ns early, hold repair took 318 buffers (2,444 um2, 0.37% of
-the partition's standard-cell area, runs/005). The top's share has not been
-measured.
+the partition's standard-cell area, runs/005). On the frozen one-MAC design
+the hold buffers take 0.41% of the partition's standard-cell area and 1.35% of
+the top's (runs/013, project script).
 
 
 Power grid
