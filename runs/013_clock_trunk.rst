@@ -72,7 +72,7 @@ The boundary skew is that of the skew script on the routed top with sign-off's p
 
 ====  ================================================  ===============  =================  ================
 run   tree                                              boundary skew    sign-off setup /   flat setup /
-                                                        slow / fast (ns) hold (ns)          hold (ns)
+                                                        slow/fast (ns)   hold (ns)          hold (ns)
 ====  ================================================  ===============  =================  ================
 a     stock (run 011)                                   0.331 / 0.213    +0.475 / +0.062    +0.448 / +0.039
 b     trunk, pins in the tap nets                       not routed       not routed         not routed
@@ -178,7 +178,7 @@ electrical, slack and clocks) and the flat timing and skew scripts, functional p
 
 ====  ================================================  ===============  =================  ================
 run   change                                            boundary skew    sign-off setup /   flat setup /
-                                                        slow / fast (ns) hold (ns)          hold (ns)
+                                                        slow/fast (ns)   hold (ns)          hold (ns)
 ====  ================================================  ===============  =================  ================
 h     planned tree, repair margins of 10%               0.145 / 0.074    n/a                +0.358 / +0.055
 i     repair margins of 20%                             0.177 / 0.105    +0.021 / n/a       -0.080 / +0.029
