@@ -63,3 +63,25 @@ the global minimum of 35% is still missed on Activ and Metal1 to Metal5; TopMeta
 The extra rules, which include the filler rules, still find nothing. Reaching 35% needs a denser
 fill than the platform's rules and an Activ fill outside the cell outlines; neither is built, and
 the density markers are listed as open.
+
+The final top with fill
+-----------------------
+
+On the top of run 013 (the GDS that sign-off passed, holding the filled partition)::
+
+   rize_wf  density   32.7 min  1.6 GB  100
+
+   layer      density   limits
+   Activ      31.99%    35 to 55%
+   Metal1     25.78%    35 to 60%
+   Metal2     22.86%    35 to 60%
+   Metal3     26.24%    35 to 60%
+   Metal4     29.41%    35 to 60%
+   Metal5     34.89%    35 to 60%
+   TopMetal1  38.69%    25 to 70%
+   TopMetal2   0.00%    25 to 70%
+
+The 800 um windows under 25% fell from 287 to 93 (M1Fil.h 22, M2Fil.h 34, M3Fil.h 22, M4Fil.h 15,
+M5Fil.h none), and the global minimum is missed as in the partition. The extra deck on this GDS
+had not ended when these records landed (it took 110 minutes on run 011's top), so the final top
+is not judged on the extra rules; the partition it holds and run 011's top had none.

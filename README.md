@@ -38,7 +38,7 @@ script is named.
 | Static IR drop | 1.2% partition, 0.8% top | 0.044% | 0.075% | 012, 013 |
 | DRC, LVS, router violations | clean | 0, pass, 0 | 0, pass, 0 | 012, 013, without the extra rules and density |
 | Kit's extra DRC rules | clean | 0 markers | 0 markers (run 011's layout) | 014 |
-| Kit's density rules | clean | 26 markers, not met | 295 markers on run 011's layout, not met | 014 |
+| Kit's density rules | clean | 26 markers, not met | 100 markers, not met | 014 |
 | Clock slew at typical | at most 150 ps | 59.5 ps | 58.4 ps | 012, 013 |
 | Partition utilization | 52% within one point | 52.5% routed | | 012, project script |
 | Channel between partitions | at most 40 um | | 36.00 um | 013, project script |
@@ -74,9 +74,9 @@ Open:
 - The kit's density rules are not met. With the flow platform's metal fill the partition reads
   Activ 32.8% and Metal1 to Metal5 22.3 to 34.4% against a minimum of 35% (26 markers, run 014);
   TopMetal2 is left to chip power and has no fill. A denser fill and an Activ fill are not built.
-  The top's density and extra rules were run on run 011's layout (0 extra-rule markers, 295
-  density markers, no fill then); their runs on the final top GDS had not ended when this
-  landed, so the final top is not judged on them.
+  The final top reads the same (100 markers, run 014). The kit's extra rules were run on the
+  final partition and on run 011's top (no markers); their run on the final top GDS had not
+  ended when this landed, so the final top is not judged on them.
 - The release run (`signoff run --release`) is not run: the locked limits give no goal for
   `die_area_um2` at either level, which the release needs. The frozen outlines are above.
 - The ENABLE fix relies on the fabric's capture flop of the core-reset level seeing every core
