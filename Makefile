@@ -258,13 +258,30 @@ handoff:
 	  if [ -n "$$failed" ]; then echo "make handoff: failed:$$failed"; exit 1; fi; \
 	  echo "make handoff: every part passed"
 
+# STAND-ALONE CONSTRAINTS
+# The timer reads the level's hand-off netlist and parasitics at one corner,
+# reads the project's constraints of one mode as sign-off does, and writes
+# them again with the port budgets resolved to numbers for that corner. It
+# also writes the slack through each port under the project's constraints,
+# which the read-back must find again with the delivered ones.
+HANDOFF_RESOLVE := $(HANDOFF)/resolve
+
+# $(1) level, $(2) mode, $(3) corner
+handoff_resolve_session = mkdir -p $(HANDOFF_RESOLVE) && LEVEL=$(1) MODE=$(2) CORNER=$(3) \
+  NETLIST=$(HANDOFF)/$(1)/$(1).v SPEF=$(HANDOFF)/$(1)/$(1)_$(3).spef SDC=constraints/$(1)_$(2).sdc \
+  LIBS="$(call handoff_libs_$(1),$(3))" OUT=$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc \
+  PORTS=$(HANDOFF_RESOLVE)/ports_$(1)_$(2)_$(3).tsv REFERENCES=$(HANDOFF_RESOLVE)/references_$(1)_$(2)_$(3).tsv \
+  sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit scripts/handoff/resolve_sdc.tcl \
+  > $(HANDOFF_RESOLVE)/$(1)_$(2)_$(3).log 2>&1 || { tail -5 $(HANDOFF_RESOLVE)/$(1)_$(2)_$(3).log; false; }
+
 # $(1) level
 define handoff_level
 	mkdir -p $(HANDOFF)/$(1)
 	cp $(HANDOFF_FINAL_$(1))/$(1).gds $(HANDOFF_VIEWS_$(1))/$(1).lef $(HANDOFF_VIEWS_$(1))/$(1)_*.lib $(HANDOFF)/$(1)/
 	cp $(call handoff_signoff,$(1))/layout/final.v $(HANDOFF)/$(1)/$(1).v
-	cp constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(HANDOFF)/$(1)/
 	$(foreach corner,$(HANDOFF_CORNERS),cp $(call handoff_signoff,$(1))/parasitics/$(corner).spef $(HANDOFF)/$(1)/$(1)_$(corner).spef &&) true
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	  { $(call handoff_resolve_session,$(1),$(mode),$(corner)); } &&)) true
 	TECH_LEF=$(HANDOFF_TECH_LEF) CELL_LEFS="$(HANDOFF_CELL_LEFS_$(1))" DEF=$(HANDOFF_FINAL_$(1))/$(1).def \
 	  NETLIST=$(HANDOFF)/$(1)/$(1).pg.v \
 	  $(ROUTER_EXE) -threads $(HANDOFF_THREADS) -exit scripts/handoff/write_netlist.tcl \
@@ -302,9 +319,10 @@ handoff-readback:
 	  exit $$status
 
 # A session that fails leaves no result, which the comparison reports.
-# $(1) level, $(2) mode, $(3) corner, $(4) netlist, $(5) parasitics, $(6) result
+# $(1) level, $(2) mode, $(3) corner, $(4) netlist, $(5) parasitics, $(6) result,
+# $(7) constraints if not the delivered ones
 handoff_timing_session = LEVEL=$(1) MODE=$(2) CORNER=$(3) NETLIST=$(4) SPEF=$(5) \
-  SDC=$(HANDOFF)/$(1)/$(1)_$(2).sdc LIBS="$(call handoff_libs_$(1),$(3))" RESULT=$(6) \
+  SDC=$(or $(7),$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc) LIBS="$(call handoff_libs_$(1),$(3))" RESULT=$(6) \
   sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit scripts/handoff/read_timing.tcl \
   > $(basename $(6)).log 2>&1 || { tail -5 $(basename $(6)).log; false; }
 handoff_netlist = $(HANDOFF)/$(1)/$(1).v
@@ -316,11 +334,12 @@ HANDOFF_REPORTS = $(foreach level,$(HANDOFF_LEVELS),--report $(level)=$(call han
 
 handoff-timing:
 	@mkdir -p $(HANDOFF_READBACK)
-	@rm -f $(HANDOFF_READBACK)/*_func_* $(HANDOFF_READBACK)/*_shift_*
+	@rm -f $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_READBACK)/$(level)_*)
 	@$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	  echo "read-back: $(level) $(mode) $(corner)"; \
 	  $(call handoff_timing_session,$(level),$(mode),$(corner),$(call handoff_netlist,$(level)),$(call handoff_spef,$(level),$(corner)),$(call handoff_result,$(level),$(mode),$(corner)));))) true
-	$(PYTHON) scripts/handoff/compare_timing.py $(HANDOFF_REPORTS) --out $(HANDOFF_READBACK)/timing.txt $(HANDOFF_RESULTS)
+	$(PYTHON) scripts/handoff/compare_timing.py $(HANDOFF_REPORTS) --ports $(HANDOFF_RESOLVE) \
+	  --out $(HANDOFF_READBACK)/timing.txt $(HANDOFF_RESULTS)
 
 # $(1) level, $(2) abstract, $(3) Liberty views, $(4) log
 handoff_views_session = LEVEL=$(1) TECH_LEF=$(HANDOFF_TECH_LEF) CELL_LEFS="$(HANDOFF_CELL_LEFS_$(1))" \
@@ -392,6 +411,8 @@ HANDOFF_TEST_COMPARE = $(PYTHON) scripts/handoff/compare_timing.py $(HANDOFF_REP
 HANDOFF_TEST_WRONG_CORNER = $(call handoff_timing_session,rize_wf,func,slow_1p08V_125C,$(call handoff_netlist,rize_wf),$(call handoff_spef,rize_wf,fast_1p32V_m40C),$(HANDOFF_TEST)/wrong_corner.tsv)
 HANDOFF_TEST_STALE = $(call handoff_timing_session,rize_wf,func,fast_1p32V_m40C,$(BUILD)/rize_wf/synth/rize_wf.v,$(call handoff_spef,rize_wf,fast_1p32V_m40C),$(HANDOFF_TEST)/stale_netlist.tsv)
 HANDOFF_TEST_MISSING = $(call handoff_timing_session,wf_beam,shift,typ_1p20V_25C,$(call handoff_netlist,wf_beam),$(HANDOFF_TEST)/no_such.spef,$(HANDOFF_TEST)/missing.tsv)
+HANDOFF_TEST_PROJECT_SDC = $(call handoff_timing_session,rize_wf,func,slow_1p08V_125C,$(call handoff_netlist,rize_wf),$(call handoff_spef,rize_wf,slow_1p08V_125C),$(HANDOFF_TEST)/project_sdc.tsv,constraints/rize_wf_func.sdc)
+HANDOFF_TEST_SDC_CORNER = $(call handoff_timing_session,rize_wf,func,slow_1p08V_125C,$(call handoff_netlist,rize_wf),$(call handoff_spef,rize_wf,slow_1p08V_125C),$(HANDOFF_TEST)/sdc_corner.tsv,$(HANDOFF)/rize_wf/rize_wf_func_fast_1p32V_m40C.sdc)
 HANDOFF_TEST_VIEWS = $(call handoff_views_session,rize_wf,$(HANDOFF)/wf_beam/wf_beam.lef,$(HANDOFF)/rize_wf/rize_wf_slow.lib,$(HANDOFF_TEST)/views.log)
 
 handoff-test:
@@ -401,6 +422,9 @@ handoff-test:
 	@$(call expect_miss,$(HANDOFF_TEST_STALE) && $(HANDOFF_TEST_COMPARE) --subset --out $(HANDOFF_TEST)/stale_netlist.txt \
 	  $(HANDOFF_TEST)/stale_netlist.tsv,1,synthesized netlist with routed parasitics)
 	@$(call expect_miss,$(HANDOFF_TEST_MISSING),1,missing parasitics)
+	@$(call expect_miss,$(HANDOFF_TEST_PROJECT_SDC),1,constraints that call the sign-off command's procedure)
+	@$(call expect_miss,$(HANDOFF_TEST_SDC_CORNER) && $(HANDOFF_TEST_COMPARE) --subset --ports $(HANDOFF_RESOLVE) \
+	  --out $(HANDOFF_TEST)/sdc_corner.txt $(HANDOFF_TEST)/sdc_corner.tsv,1,stand-alone constraints of the fast corner at the slow corner)
 	@$(call expect_miss,$(HANDOFF_TEST_COMPARE) $(call handoff_result,rize_wf,func,slow_1p08V_125C),1,eleven of twelve sessions missing)
 	@$(call expect_miss,$(HANDOFF_TEST_VIEWS),1,the partition abstract given as the top's)
 	@$(call expect_miss,$(call handoff_gds_session,rize_wf,$(HANDOFF)/wf_beam/wf_beam.gds,$(HANDOFF_TEST)/gds.tsv),1,the partition GDS given as the top's)

@@ -95,7 +95,22 @@ def edge_of(shape, size):
 
 
 # CONSTRAINTS AS THE TIMER READ THEM
-def read_sdc(path):
+def read_references(path):
+    """{clock: (early, late)} in ns: the arrival at each clock's reference register."""
+    references = {}
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    if not lines or lines[0].split('\t')[:2] != ['variable', 'clock']:
+        raise TableError(f'{path} has no reference table')
+    for line in lines[1:]:
+        _, clock, _, early, late = line.split('\t')
+        references[clock] = (float(early), float(late))
+    return references
+
+
+# The delivered constraints hold each budget moved by the clock arrival at the
+# reference register, at their corner. The tables give the budget itself.
+def read_sdc(path, references):
     with open(path) as handle:
         text = handle.read().replace('\\\n', ' ')
     budgets = defaultdict(lambda: {'delay': defaultdict(dict), 'notes': []})
@@ -113,7 +128,11 @@ def read_sdc(path):
         elif words[0] in ('set_input_delay', 'set_output_delay'):
             clock = re.search(r'-clock \[get_clocks \{([^}]+)\}\]', line).group(1)
             side = 'max' if ' -max' in line else 'min'
-            budgets[ports[-1]]['delay'][clock][side] = float(words[1])
+            if clock not in references:
+                raise TableError(f'{path}: no reference register for {clock}')
+            arrival = references[clock][1 if side == 'max' else 0]
+            sign = -1 if words[0] == 'set_input_delay' else 1
+            budgets[ports[-1]]['delay'][clock][side] = round(float(words[1]) + sign * arrival, 4)
         elif words[0] == 'set_case_analysis':
             budgets[ports[0]]['notes'].append(f'held at {words[1]}')
         elif words[0] == 'set_max_delay' and '-from [get_ports' in line:
@@ -206,7 +225,9 @@ def supply_rows(size, pins):
 
 def pins_file(handoff, reports, out):
     size, pins, _ = read_lef(os.path.join(handoff, TOP, f'{TOP}.lef'))
-    modes = {mode: read_sdc(os.path.join(handoff, 'readback', f'{TOP}_{mode}_{CORNERS[0]}.sdc')) for mode in MODES}
+    modes = {mode: read_sdc(os.path.join(handoff, 'readback', f'{TOP}_{mode}_{CORNERS[0]}.sdc'),
+                            read_references(os.path.join(handoff, 'resolve', f'references_{TOP}_{mode}_{CORNERS[0]}.tsv')))
+             for mode in MODES}
     run = label(TOP, reports[TOP])
     text = header(f'the abstract of the top and its constraints as the timer read them at\n'
                   f'   {CORNERS[0]}, in the hand-off of {run}')
@@ -221,6 +242,24 @@ def pins_file(handoff, reports, out):
         raise TableError(f'the {MODES[0]} constraints set no driving cell or no load')
     text += paragraph(f'The constraints drive every input through {" or ".join(f"``{cell}``" for cell in drivers)} '
                       f'and load every output with {" or ".join(f"{value * 1000:g} fF" for value in loads)}.')
+    reference_rows = []
+    for mode in MODES:
+        for corner in CORNERS:
+            path = os.path.join(handoff, 'resolve', f'references_{TOP}_{mode}_{corner}.tsv')
+            with open(path) as handle:
+                lines = handle.read().splitlines()[1:]
+            if not lines:
+                raise TableError(f'{path} names no reference register')
+            for line in lines:
+                _, clock, pin, early, late = line.split('\t')
+                reference_rows.append([mode, corner, clock, f'``{pin}``', f'{float(early):.3f} / {float(late):.3f}'])
+    text += paragraph(f'The delivered constraints ``{TOP}_MODE_CORNER.sdc`` stand alone: each holds the budgets '
+                      'above moved by the clock arrival at the register nearest the mean arrival of the block\'s '
+                      'tree at its corner, which the timer found on the netlist and parasitics of '
+                      f'{run}. An input\'s delay adds the arrival and an output\'s takes it off, the late '
+                      'arrival for a maximum and the early one for a minimum.')
+    text += list_table(['Mode', 'Corner', 'Clock', 'Reference register clock pin', 'Early / late (ns)'],
+                       reference_rows, [8, 16, 10, 48, 18])
     text += paragraph(f'Supply pins of the abstract of {run}. Each row is a set of equal shapes, with their '
                       'centres, or the first and last centre and the most common spacing.')
     text += list_table(['Net', 'Layer', 'Shapes', 'Size (um)', 'Position (um)'],

@@ -32,7 +32,9 @@ def sources(level, run_folder):
     for corner in CORNERS:
         rows.append((f'{level}_{corner}.spef', f'parasitics, {corner}', f'{run_folder}/parasitics/{corner}.spef', 'run'))
     for mode in MODES:
-        rows.append((f'{level}_{mode}.sdc', f'constraints, {mode}', f'constraints/{level}_{mode}.sdc', level))
+        for corner in CORNERS:
+            rows.append((f'{level}_{mode}_{corner}.sdc', f'stand-alone constraints, {mode}, {corner}, resolved by the timer',
+                         f'constraints/{level}_{mode}.sdc', level))
     return rows
 
 
@@ -119,6 +121,8 @@ def main():
                     on_disk = sha256(source) if os.path.isfile(source) else None
                     if name.endswith('.pg.v'):
                         check = 'DEF as signed off' if recorded and recorded == on_disk else 'FAULT'
+                    elif name.endswith('.sdc'):
+                        check = 'resolved from the constraints as signed off' if recorded and recorded == on_disk else 'FAULT'
                     else:
                         check = 'as signed off' if recorded and recorded == digest else 'FAULT'
                     if check == 'FAULT':
@@ -131,10 +135,14 @@ def main():
     readback = os.path.join(options.handoff, 'readback')
     for line in readback_lines(readback):
         header.append(f'read-back\t{line}')
-    if os.path.isdir(readback):
-        for name in sorted(os.listdir(readback)):
-            path = os.path.join(readback, name)
-            rows.append([f'readback/{name}', sha256(path), str(os.path.getsize(path)), '', 'read-back', '', ''])
+    for folder, kind in (('resolve', 'resolution of the constraints'), ('readback', 'read-back')):
+        path = os.path.join(options.handoff, folder)
+        if not os.path.isdir(path):
+            faults.append(f'{folder}: missing from the hand-off')
+            continue
+        for name in sorted(os.listdir(path)):
+            rows.append([f'{folder}/{name}', sha256(os.path.join(path, name)),
+                         str(os.path.getsize(os.path.join(path, name))), '', kind, '', ''])
 
     with open(options.out, 'w') as handle:
         for line in header:

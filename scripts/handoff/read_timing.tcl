@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] port_slacks.tcl]
+
 # INPUTS
 foreach name {LEVEL MODE CORNER NETLIST SPEF SDC LIBS RESULT} {
   if { ![info exists ::env($name)] || $::env($name) eq "" } {
@@ -7,7 +9,7 @@ foreach name {LEVEL MODE CORNER NETLIST SPEF SDC LIBS RESULT} {
 }
 set level $::env(LEVEL)
 set result $::env(RESULT)
-file delete -force $result
+file delete -force $result [file rootname $result].ports.tsv
 foreach file [list $::env(NETLIST) $::env(SPEF) $::env(SDC) {*}$::env(LIBS)] {
   if { ![file isfile $file] || [file size $file] == 0 } {
     puts "read-back: missing input $file"
@@ -63,16 +65,23 @@ foreach line [split $annotation \n] {
 }
 
 # CONSTRAINTS
-# As at sign-off: propagated clocks, on-chip variation, and recovery, removal
-# and clock gating checks.
-set ::clock_tree_built 1
+# The delivered constraints stand alone: they name no procedure of the sign-off
+# command, and they propagate every clock through the routed tree themselves.
+# The timer adds what sign-off adds: recovery, removal and clock gating checks.
+set sdc [open $::env(SDC)]
+set sdc_text [read $sdc]
+close $sdc
+if { [regexp -line {at_mean_arrival|mean_clock_arrival|^\s*source\s} $sdc_text] } {
+  puts "read-back: $::env(SDC) depends on the sign-off command's port-budget procedure"
+  exit 1
+}
 read_sdc $::env(SDC)
 foreach clock [all_clocks] {
-  if { ![$clock is_virtual] } {
-    set_propagated_clock $clock
+  if { ![$clock is_virtual] && ![$clock is_propagated] } {
+    puts "read-back: $::env(SDC) leaves [get_name $clock] ideal"
+    exit 1
   }
 }
-set_operating_conditions -analysis_type on_chip_variation
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
 
@@ -130,6 +139,7 @@ foreach clock [all_clocks] {
     figure latency_max_${name}_ns [format %.4f [tcl::mathfunc::max {*}$times]]
   }
 }
+figure ports [write_port_slacks [file rootname $result].ports.tsv]
 figure complete yes
 close $out
 
