@@ -61,16 +61,23 @@ result of each read-back.
      - ``LEVEL_CORNER.spef`` for the three corners
      - sign-off's extraction
      - the timer
-   * - constraints
-     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
-     - the committed constraints that sign-off read
-     - the timer
+   * - constraints, stand-alone
+     - ``LEVEL_MODE_CORNER.sdc`` for both modes and the three corners
+     - the committed constraints that sign-off read, with the port budgets
+       resolved by the timer on the hand-off netlist and parasitics of the
+       corner
+     - the timer: every slack again, and the slack through every port
+       against the committed constraints
 
 The timer reads each level's netlist, the parasitics of a corner and the
-constraints of a mode with the corner's Liberty, and the partition's Liberty
-view at the top. It must find the worst setup and hold slack of every mode and
-corner within 5 ps of sign-off's, which is well above the rounding of either
-program and well below the shift that parasitics of the wrong corner give.
+delivered constraints of a mode and that corner with the corner's Liberty, and
+the partition's Liberty view at the top. It must find the worst setup and hold
+slack of every mode and corner within 5 ps of sign-off's, which is well above
+the rounding of either program and well below the shift that parasitics of the
+wrong corner give, and the worst setup and hold slack through every port within
+5 ps of what the committed constraints give on the same views. It refuses
+constraints that call a procedure of the sign-off command or leave a clock
+ideal.
 
 Notes for the chip's own timing:
 
@@ -82,11 +89,16 @@ Notes for the chip's own timing:
 * The parasitics of the slow and fast corners are the nominal extraction with
   its capacitance scaled by 1.12 and 0.88, which the capacitance unit in each
   file's header carries.
-* The constraints set each port budget against the mean clock arrival at the
-  block's registers through the sign-off command's port-budget procedure,
-  which they read at run time. A timer without it can read the constraints as
-  the read-back wrote them out for each mode and corner, in which each budget
-  names its reference register.
+* The committed constraints set each port budget against the mean clock
+  arrival at the block's registers through the sign-off command's port-budget
+  procedure, which they read at run time. The delivered constraints stand
+  alone: for each mode and corner the timer read the committed constraints on
+  the hand-off netlist and parasitics, found the register nearest the mean
+  clock arrival, and wrote the budgets as numbers moved by that register's
+  arrival (table under Pins). Every exception and its reason is kept as the
+  committed constraints give it, and each file propagates the clocks and sets
+  on-chip variation itself. Use the file of the corner that is timed: the
+  numbers differ by corner.
 * The top's Liberty views were written from the layout flow's final database
   and its own extraction. They are read back for their pins and arcs, and
   their delays are not compared with sign-off.
@@ -212,6 +224,15 @@ They belong to the block, carry its full-height supply stripes and take no chip
 cells or wires.
 
 .. include:: generated/floorplan_rize_wf.rst
+
+.. figure:: figures/wf_beam_final.png
+   :width: 60%
+   :alt: Routed partition wf_beam
+
+   The routed partition ``wf_beam`` of run 012, 1,620.00 x 1,398.60 um: the four SRAMs in a
+   column on the east side, their pin channels, and the logic over the west edge and under the
+   SRAM column. Its signal pins stand on the north and south edges, its TopMetal1 supply stripes
+   run its full height.
 
 
 Cell list

@@ -11,9 +11,7 @@ level that holds the AHB-Lite registers, the beam distribution and the result me
 
 The routed top of run 013, 6,838.08 x 1,519.56 um, with the AHB register block at the west end,
 the distribution in the north band and the merge in the south band. The partition's own layout
-(run 012) is in `doc/figures/wf_beam_final.png`.
-
-![Rize-WF routed partition](doc/figures/wf_beam_final.png)
+(run 012) is shown in the integration notes, Floorplan, keep-outs and routing.
 
 The RTL is frozen at commit bd68225, with one projection MAC per partition (see the Rize-WF
 specification, RTL freeze). The frozen die is 6,838.08 x 1,519.56 um (10.39 mm2, 4.5000:1, core
