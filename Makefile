@@ -201,11 +201,14 @@ signoff-layout:
 	$(MAKE) --no-print-directory wf_beam-views
 	$(MAKE) --no-print-directory rize_wf-synth
 	$(MAKE) --no-print-directory rize_wf-final
+	$(MAKE) --no-print-directory rize_wf-views
 
+# SIGNOFF_FLAGS passes --release and --record to both runs for a release.
 signoff-wf_beam signoff-rize_wf: signoff-%:
-	signoff run signoff/$*.toml -j $(SIGNOFF_RUN_CORES)
+	signoff run signoff/$*.toml -j $(SIGNOFF_RUN_CORES) $(SIGNOFF_FLAGS)
 
 SIGNOFF_RUN_CORES ?= 8
+SIGNOFF_FLAGS ?=
 
 # HAND-OFF VIEWS
 # What chip integration takes of each level: GDS, abstract, Liberty per corner,
