@@ -2,6 +2,7 @@
 
 import argparse
 import collections
+import hashlib
 import os
 import re
 import resource
@@ -125,6 +126,10 @@ def run(args):
     for stale in (report, table, out / f'{args.deck}.densities.tsv'):
         stale.unlink(missing_ok=True)
 
+    digest = hashlib.sha256()
+    with open(args.gds, 'rb') as handle:
+        for block in iter(lambda: handle.read(1 << 20), b''):
+            digest.update(block)
     seconds, peak_gb = run_klayout(args, deck, report, log)
     text = log.read_text(errors='replace')
     if not re.search(finished, text):
@@ -144,7 +149,8 @@ def run(args):
             cells = ' '.join(f'{cell}:{count}' for cell, count in markers[rule].most_common())
             handle.write(f'{rule}\t{sum(markers[rule].values())}\t{cells}\t{described.get(rule, "")}\n')
         handle.write(f'total\t{sum(sum(counter.values()) for counter in markers.values())}\t\t'
-                     f'{len(described)} rule categories, run in {seconds / 60:.1f} min, peak {peak_gb:.1f} GB\n')
+                     f'{len(described)} rule categories, run in {seconds / 60:.1f} min, peak {peak_gb:.1f} GB, '
+                     f'GDS sha256 {digest.hexdigest()}\n')
 
     if args.deck == 'density':
         with open(out / f'{args.deck}.densities.tsv', 'w') as handle:
