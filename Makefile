@@ -210,6 +210,27 @@ signoff-wf_beam signoff-rize_wf: signoff-%:
 SIGNOFF_RUN_CORES ?= 8
 SIGNOFF_FLAGS ?=
 
+# RUN COMPARISON
+# The figures of the last sign-off run of each level against an earlier run's
+# reports (COMPARE_BEFORE holds LEVEL.json of each level) and the record.
+COMPARE_BEFORE ?=
+COMPARE_TEST := $(BUILD)/compare_runs_test
+comma := ,
+
+.PHONY: compare-runs compare-runs-test
+compare-runs:
+	$(if $(COMPARE_BEFORE),,$(error give COMPARE_BEFORE, a folder with the earlier runs' wf_beam.json and rize_wf.json))
+	$(PYTHON) scripts/compare_runs.py --record runs/signoff.csv --out $(BUILD)/compare_runs.txt \
+	  $(foreach level,$(LEVELS),--level $(level)=$(BUILD)/signoff/$(level)/report.json,$(COMPARE_BEFORE)/$(level).json)
+
+# A slack moved by 6 ps must be a finding.
+compare-runs-test:
+	@rm -rf $(COMPARE_TEST) && mkdir -p $(COMPARE_TEST)
+	@$(PYTHON) -c 'import json, sys; r = json.load(open(sys.argv[1])); r["figures"]["setup_slack_ns"] += 0.006; \
+	  json.dump(r, open(sys.argv[2], "w"))' $(BUILD)/signoff/rize_wf/report.json $(COMPARE_TEST)/moved.json
+	@$(call expect_miss,$(PYTHON) scripts/compare_runs.py \
+	  --level rize_wf=$(COMPARE_TEST)/moved.json$(comma)$(BUILD)/signoff/rize_wf/report.json,1,a setup slack moved by 6 ps)
+
 # HAND-OFF VIEWS
 # What chip integration takes of each level: GDS, abstract, Liberty per corner,
 # the routed netlist with and without supplies and physical cells, the
