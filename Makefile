@@ -231,6 +231,16 @@ compare-runs-test:
 	@$(call expect_miss,$(PYTHON) scripts/compare_runs.py \
 	  --level rize_wf=$(COMPARE_TEST)/moved.json$(comma)$(BUILD)/signoff/rize_wf/report.json,1,a setup slack moved by 6 ps)
 
+# GDS DIGEST
+# Two builds of one layout differ only in the dates of their GDS records, which
+# scripts/gds_digest.py leaves out. A DEF given as GDS and the two levels' GDS
+# given as one layout must fail.
+.PHONY: gds-digest-test
+gds-digest-test:
+	@$(call expect_miss,$(PYTHON) scripts/gds_digest.py $(BUILD)/wf_beam/final/wf_beam.def,2,a DEF given as GDS)
+	@$(call expect_miss,$(PYTHON) scripts/gds_digest.py $(BUILD)/wf_beam/final/wf_beam.gds \
+	  $(BUILD)/rize_wf/final/rize_wf.gds,1,two different layouts)
+
 # HAND-OFF VIEWS
 # What chip integration takes of each level: GDS, abstract, Liberty per corner,
 # the routed netlist with and without supplies and physical cells, the
