@@ -330,6 +330,54 @@ came from that reading.
        prints ns; S2 above lists the shortest pulse from the kit's Liberty.
      - make dependency; bench runs
 
+The signed-off one-MAC design of runs 012 and 013 and its hand-off were then
+read against the requirements before the release. G1 to G4 came from that
+reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 32 23
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The delivered constraints sourced the sign-off command's port-budget
+       procedure, which an integrator does not have.
+     - medium
+     - ``make handoff`` delivers stand-alone constraints for each mode and
+       corner: the timer reads the committed constraints on the hand-off
+       netlist and parasitics and writes the port budgets as numbers,
+       every exception and reason kept (integration notes, Views).
+     - timing read-back of the release hand-off (run 016: 24 of 24 slacks within 4.0 ps of sign-off, every port within 0.05 ps of the committed constraints);
+       ``make handoff-test``: the committed constraints and another
+       corner's file fail
+   * - G2
+     - The top's global route ended 528 tracks over capacity before
+       detailed routing.
+     - low
+     - Cause found and recorded: the east half of the distribution and
+       partition 2's pins share 800 um of the north band, whose Metal5
+       supply stripes and via stacks take tracks. The tries that cut it
+       broke the boundary skew, so the layout stays run 013's and the
+       overflow is listed as open.
+     - runs/015 (congestion map, cut counts, probes, tries); detailed
+       route and sign-off DRC of the release run (run 016)
+   * - G3
+     - The README opened with two layout pictures.
+     - low
+     - The partition's picture is in the integration notes, Floorplan,
+       keep-outs and routing.
+     - README
+   * - G4
+     - The kit's extra rules had not run to their end on the final top.
+     - medium
+     - ``make extra-drc`` on both levels' GDS of the release run, each
+       deck's table naming the GDS it read by its sha256.
+     - @G4_RUN@
+
 The bench runs are selected by the plusargs shown, as listed for the top's
 sign-off.
 

@@ -8,9 +8,9 @@ copies of the hardened partition ``wf_beam`` and is placed in R0. Its ports and
 their protocols are specified in the Rize-WF interface, Top-level ports, and
 its timing plan in the Rize-WF specification, Timing budgets.
 
-The figures here are from the sign-off runs of the frozen design, one
-projection MAC per partition: run 012 for the partition and run 013 for the
-top. The tables and the paragraphs that introduce them are written by
+The figures here are from the release run of the frozen design, one
+projection MAC per partition: run 016, release 1.0 at commit ff22edf, whose
+figures equal those of runs 012 (partition) and 013 (top). The tables and the paragraphs that introduce them are written by
 ``make handoff`` from the hand-off files and the sign-off reports, and each
 names the run it comes from.
 
@@ -180,7 +180,7 @@ In shift mode ``scan_mode`` is held at 1, both clocks run at the shift period
 of the pin table, and ``scan_en`` is 1 while the chains shift. The shift mode's
 constraints leave ``scan_en`` free, so a capture at the shift clock is timed as
 well. No capture at speed is constrained. A shift through every chain of both
-levels was simulated on the signed-off netlists of runs 012 and 013.
+levels was simulated on the signed-off netlists of run 016.
 
 .. include:: generated/scan_rize_wf.rst
 
@@ -266,7 +266,7 @@ block's ports.
    * - check
      - The cell-list check reads each level's final netlists and fails on any
        instance outside the list, or on a data-only cell in a clock tree. It
-       passed on both levels in run 013 and on the hand-off netlists.
+       passed on both levels in run 016 and on the hand-off netlists.
 
 .. include:: generated/cell_list.rst
 
