@@ -376,7 +376,7 @@ reading.
      - medium
      - ``make extra-drc`` on both levels' GDS of the release run, each
        deck's table naming the GDS it read by its sha256.
-     - @G4_RUN@
+     - runs/017: no extra-rule marker at either level on run 016's GDS; density markers listed as open
 
 The bench runs are selected by the plusargs shown, as listed for the top's
 sign-off.

@@ -294,9 +294,13 @@ Each item names the run in which it was last measured.
 * The kit's density rules are not met. With the flow platform's metal fill the
   partition reads Activ 32.8% and Metal1 to Metal5 22.3 to 34.4% against a
   minimum of 35%, and TopMetal2 has no fill, since it is left to chip power
-  (run 014); the whole block reads the same (100 markers). The chip's fill and
-  power grid must bring the block's area to the density rules. The kit's extra
-  rules found no marker in the partition (run 014).
+  (run 017, on the release GDS); the whole block reads the same (100 markers).
+  The chip's fill and power grid must bring the block's area to the density
+  rules. The kit's extra rules found no marker in the partition or in the
+  whole block (run 017).
+* The top's global route ends 528 tracks over capacity before detailed routing,
+  in the north band over partition 2's pins (run 015). Detailed routing clears
+  it, and sign-off's DRC is clean (run 016); it does not reach the chip.
 * The ENABLE fix relies on the fabric's capture flop of the core-reset level
   seeing every ``rst_core_n`` pulse that resets core flops: keep core reset
   pulses well above the flop's minimum pulse width of 0.18 to 0.85 ns at the

@@ -35,4 +35,6 @@ run  id                   level    stage reached              WNS (ns)  TNS (ns)
 015  015_global_route     rize_wf  global route (run 013)     n/a       n/a       n/a        528       n/a  n/a         n/a          612f0d048f73
 016  016_release          wf_beam  GDS, release sign-off      +1.425    0         +0.007     0         0    1,168,767   52.5%        7a57e7ee2cd6
 016  016_release          rize_wf  GDS, release sign-off      +0.919    0         +0.056     528       0    319,721     25.1%        612f0d048f73
+017  017_release_drc      wf_beam  extra rules; density miss  n/a       n/a       n/a        n/a       0    n/a         n/a          n/a
+017  017_release_drc      rize_wf  extra rules; density miss  n/a       n/a       n/a        n/a       0    n/a         n/a          n/a
 ===  ===================  =======  =========================  ========  ========  =========  ========  ===  ==========  ===========  ============

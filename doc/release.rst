@@ -1,0 +1,182 @@
+=====================
+Rize-WF release 1.0
+=====================
+
+Release 1.0 of Rize-WF is commit ff22edf. Both levels were built from a fresh clone of that
+commit with an empty build folder and signed off with the sign-off command's release bars in
+run 016 (``runs/016_release.rst``). This note says what the release holds, its figures against
+the targets, what was run and what was not, and what is open.
+
+What the release holds
+======================
+
+* **Levels.** ``rize_wf``, one hard block of 6,838.08 x 1,519.56 um (10.39 mm2, 4.5000:1) that
+  holds four copies of the hardened partition ``wf_beam``, 1,620.00 x 1,398.60 um, placed in R0
+  (Rize-WF specification, Floorplan).
+* **RTL.** Frozen at commit bd68225, with one projection MAC per partition (Rize-WF
+  specification, RTL freeze and NUM_MACS). No RTL file changed after it.
+* **Flow.** The constraints, layout scripts and settings of commit ff22edf. The final DEF of
+  both levels is the same file as in runs 012 (partition, flow of commit 6f23f4c, with its metal
+  fill from commit 6a8b9f5) and 013 (top, flow of commit 5a63d73), and the GDS differ from those
+  runs' only in the dates written into their records (run 016, GDS digest).
+* **Views.** ``make handoff`` on run 016 gives, for each level, the GDS, the abstract, Liberty
+  views at the slow, typical and fast corners, the routed netlist with and without supplies and
+  physical cells, the parasitics of the three corners that sign-off extracted, and stand-alone
+  constraints for both modes at each corner. ``MANIFEST.tsv`` lists every file with its sha256,
+  the checkout ``ff22edf``, tree clean, and the sign-off run of each level with its verdict. The
+  views and how to use them are set out in the Rize-WF integration notes.
+
+Figures against the targets
+===========================
+
+Every figure below is from run 016 unless another run is named. Figures are the sign-off
+command's on extracted parasitics, or the project script's where one is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 20 10
+
+   * - Target
+     - Limit
+     - ``wf_beam``
+     - ``rize_wf``
+     - Run
+   * - Sign-off verdict, release bars
+     - SIGNOFF PASS, nothing open
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 31 checks
+     - 016
+   * - Setup, 120 MHz, slow corner, ``func``
+     - WNS at least 0
+     - +1.425 ns
+     - +0.919 ns
+     - 016
+   * - Hold, every corner and mode
+     - WNS at least 0
+     - +0.007 ns (removal, ``shift``)
+     - +0.056 ns
+     - 016
+   * - Flat timing across the hierarchy, project script
+     - setup and hold met
+     - whole block: +0.760 ns setup, +0.034 ns hold
+     -
+     - 016
+   * - Boundary register skew, project script
+     - 0.2 ns slow, 0.1 ns fast
+     - 0.171 ns and 0.091 ns, no functional pin over
+     -
+     - 016
+   * - Sustained input rate, one MAC
+     - at least 0.495 samples a cycle
+     - 0.5038
+     - 0.5038
+     - 016, bench ``test=workload``
+   * - Die area, frozen outline
+     - 2,265,732 and 10,390,872.8 um2, within 1 um2
+     - 2,265,732 um2
+     - 10,390,872.8 um2
+     - 016
+   * - Static IR drop
+     - 1.2% partition, 0.8% top
+     - 0.044%
+     - 0.075%
+     - 016
+   * - DRC (main deck), LVS, router violations
+     - clean
+     - 0, pass, 0
+     - 0, pass, 0
+     - 016
+   * - Kit's extra DRC rules
+     - clean
+     - 0 markers
+     - 0 markers
+     - 017
+   * - Kit's density rules
+     - clean
+     - 26 markers, not met
+     - 100 markers, not met
+     - 017
+   * - Partition utilization, project script
+     - 52% within one point
+     - 52.5%
+     -
+     - 016
+   * - Channel between partitions, project script
+     - at most 40 um
+     -
+     - 36.00 um
+     - 016
+   * - Hold buffers, project script
+     - under 10% partition, 8% top
+     - 0.41%
+     - 1.35%
+     - 016
+   * - Cells off the approved list, project script
+     - 0
+     - 0
+     - 0
+     - 016
+   * - Scan shift, project simulation
+     - every chain shifts its length
+     - 4 chains of 1,127
+     - 5 chains
+     - 016
+   * - Four-state reset, project simulation
+     - outputs known in reset
+     -
+     - pass
+     - 016
+
+The figures of run 016 equal those of runs 012 and 013 to the last digit: ``make
+compare-runs`` judged 82 figures of the partition and 89 of the top against those runs, with
+bounds of 5 ps on a slack and 0.1% on any other figure, and found none moved. The bounds are
+the hand-off read-back's 5 ps, and 0.1% as more than the rounding of any printed figure; the
+tools gave the same numbers on the same layout, so any move beyond them would have been a
+finding.
+
+What was run
+============
+
+* ``make signoff`` in the fresh clone: cell list, synthesis, both layouts with the scripted ECO
+  stage and the metal fill, the timing views of both levels, ``signoff run --release`` on each
+  level, scan shift of both levels, the four-state reset check, flat timing for setup and hold,
+  utilization, channels, hold buffers, boundary skew and the cell list of every netlist (run
+  016).
+* ``make handoff`` and ``make handoff-test`` on that run: every read-back passed (timing, views,
+  GDS outlines, cell list, scan chains, manifest), and each read-back failed on its bad inputs.
+* ``make extra-drc`` on the GDS of run 016 (run 017).
+* CI (``.ci/run`` from a fresh clone with an empty HOME) on the commit that lands this note.
+
+What was not run
+================
+
+* The sign-off command's ``--record`` with ``--release``: the command refuses the two together
+  (``CI and releases compare figures with the record; write it in a run of your own``). The
+  release run compared its figures with the record of runs 012 and 013 instead, and its
+  ``record`` check passed at both levels (17 of 17 items).
+* The kit's extra DRC rules and density rules inside sign-off: the command leaves the extra
+  rules out of a release of over 10,000 cells and checks no density. ``make extra-drc`` judged
+  both on the same GDS (run 017).
+* Chip-level integration and timing of the block in a chip; no silicon exists.
+* The scan shift simulation runs on the routed netlists without cell delays; the shift is timed
+  by sign-off's ``shift`` mode and by flat timing instead.
+
+What is open
+============
+
+* **Density rules.** Not met: 26 markers in the partition and 100 in the whole block on the release GDS (run 017), Activ 32.8% and Metal1 to Metal5 22.3 to 34.4% in the partition against a minimum of 35%. The platform's metal fill covers about half of the
+  free ground, the global minimum of 35% is missed on Activ and Metal1 to Metal5, and TopMetal2
+  is left to chip power. A denser fill and an Activ fill outside the cell outlines are not
+  built.
+* **Global route overflow of the top.** 528 tracks over capacity before detailed routing, all
+  in 800 um of the north band over partition 2's pins: the east half of the distribution and
+  the band's Metal5 supply stripes and via stacks (run 015). Detailed routing clears it (no
+  violation, DRC clean), and the tries that cut it broke the boundary skew.
+* **ENABLE and the core reset pulse.** The ENABLE fix relies on the capture flop of the
+  core-reset level seeing every core reset pulse that resets core flops; the shortest pulse it
+  takes is 0.18 ns at 19 ps slew to 0.85 ns at 0.52 ns from the kit's Liberty (Rize-WF design
+  review, S2).
+* **Partition hold in shift mode.** The partition's worst hold is +7 ps, the removal of its
+  reset synchronizer from ``rst_core_n`` in shift mode with the port's input delay of 0; at the
+  top the pin is reached through the top's wires and buffers, and the flat timing's worst hold
+  is +0.034 ns.
