@@ -1,6 +1,19 @@
 PYTHON ?= python3
-BUILD := build
+
+# LEVELS
+# Release 1.1 is built by default. VARIANT=fr builds the full-rate derivative (two projection
+# MACs a partition) in build/fr, from its own design files (designs/LEVEL_fr.json), layout
+# settings (flow/LEVEL_fr/config.mk) and sign-off configurations (signoff/LEVEL_fr.toml). Both
+# keep the module names wf_beam and rize_wf, and the targets keep those names too.
+VARIANT ?=
+LEVEL_SUFFIX := $(if $(VARIANT),_$(VARIANT))
+BUILD := build$(if $(VARIANT),/$(VARIANT))
 LEVELS := wf_beam rize_wf
+level_design = designs/$(1)$(LEVEL_SUFFIX).json
+level_signoff = signoff/$(1)$(LEVEL_SUFFIX).toml
+level_flow = flow/$(1)$(LEVEL_SUFFIX)
+$(foreach level,$(LEVELS),$(if $(wildcard $(call level_design,$(level))),,\
+  $(error no design file $(call level_design,$(level)) for VARIANT=$(VARIANT))))
 KIT_LIBS = $(sort $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/*.lib))
 
 .DELETE_ON_ERROR:
@@ -19,7 +32,9 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
 endef
 
-design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(call level_design,$(1)))
+# The defines of a level's design file, as NAME=VALUE words
+design_defines = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get("defines", [])))' $(call level_design,$(1)))
 
 # CELL LIST
 cells: $(BUILD)/cells/dont_use.txt
@@ -55,7 +70,7 @@ SIGNOFF_CORES ?= 6
 test: $(addsuffix -test,$(LEVELS))
 
 $(addsuffix -test,$(LEVELS)): %-test:
-	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --only $(TEST_CHECKS) --out $(BUILD)/signoff_test/$*
+	signoff run $(call level_signoff,$*) -j $(SIGNOFF_CORES) --only $(TEST_CHECKS) --out $(BUILD)/signoff_test/$*
 
 # The partition is judged on its placed DEF, the top on its synthesized netlist.
 early: $(addsuffix -early,$(LEVELS))
@@ -64,7 +79,7 @@ EARLY_INPUT_wf_beam = $(WF_BEAM_PLACED_DEF)
 EARLY_INPUT_rize_wf = $(BUILD)/rize_wf/synth/rize_wf.v
 
 $(addsuffix -early,$(LEVELS)): %-early: $$(EARLY_INPUT_$$*)
-	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --early $(EARLY_INPUT_$*)
+	signoff run $(call level_signoff,$*) -j $(SIGNOFF_CORES) --early $(EARLY_INPUT_$*)
 
 model:
 	$(PYTHON) tests/gen_cases.py
@@ -96,7 +111,7 @@ $(WF_BEAM_PLACED_ODB):
 
 wf_beam-check-floorplan: $(WF_BEAM_PLACED_DEF)
 	$(PYTHON) scripts/check_floorplan.py --def $(WF_BEAM_PLACED_DEF) \
-	  --config flow/wf_beam/config.mk $(addprefix --lef ,$(WF_BEAM_LEFS))
+	  --config $(call level_flow,wf_beam)/config.mk $(addprefix --lef ,$(WF_BEAM_LEFS))
 
 # Tool commands of the placement checks and the equivalence check
 include tools/ci.mk
@@ -206,7 +221,8 @@ signoff-layout:
 
 # SIGNOFF_FLAGS passes --release and --record to both runs for a release.
 signoff-wf_beam signoff-rize_wf: signoff-%:
-	signoff run signoff/$*.toml -j $(SIGNOFF_RUN_CORES) $(SIGNOFF_FLAGS)
+	signoff run $(call level_signoff,$*) -j $(SIGNOFF_RUN_CORES) $(SIGNOFF_FLAGS) \
+	  $(if $(VARIANT),--out $(BUILD)/signoff/$*)
 
 SIGNOFF_RUN_CORES ?= 8
 SIGNOFF_FLAGS ?=

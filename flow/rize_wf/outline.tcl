@@ -32,6 +32,7 @@ set pin ""
 set layer ""
 set stripes(VDD) {}
 set stripes(VSS) {}
+set input_pin {}
 foreach line $lines {
   set words [regexp -all -inline {\S+} $line]
   switch -- [lindex $words 0] {
@@ -43,6 +44,9 @@ foreach line $lines {
     RECT {
       if { [info exists stripes($pin)] && $layer eq "TopMetal1" } {
         lappend stripes($pin) [lrange $words 1 4]
+      }
+      if { $pin eq "in_valid" } {
+        set input_pin [lrange $words 1 4]
       }
     }
   }
@@ -111,7 +115,17 @@ if { abs($aspect - 4.5) > 0.01 } {
   fail [format "die %.2f x %.2f has an aspect of %.3f, not 4.5 within 0.01" $die_width $die_height $aspect]
 }
 
-puts [format "%.3f %.3f %.3f %.3f  %.3f %.3f %.3f %.3f  %.3f %.3f %.3f %.3f" \
+# DISTRIBUTION CENTRE
+# Midway between the input pins (in_valid) of partitions 1 and 2, where the
+# distribution and merge are equally far from the two near partitions. A level
+# may put its beamformer and result ports and its centre stages there.
+if { [llength $input_pin] != 4 } {
+  fail "$lef_file has no in_valid pin"
+}
+set input_x [expr { ([lindex $input_pin 0] + [lindex $input_pin 2]) / 2.0 }]
+set pin_centre [snap_up [expr { $west_end + 1.5 * ($width + $channel) + $input_x }] $site_width]
+
+puts [format "%.3f %.3f %.3f %.3f  %.3f %.3f %.3f %.3f  %.3f %.3f %.3f %.3f %.3f" \
   0 0 $die_width $die_height \
   $margin_west $margin_y $die_width [expr { $die_height - $margin_y }] \
-  $channel $band $west_end $aspect]
+  $channel $band $west_end $aspect $pin_centre]

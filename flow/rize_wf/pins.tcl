@@ -10,6 +10,11 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set die [$block getDieArea]
 set centre_x [expr { double([$die xMin] + [$die xMax]) / 2 / $dbu }]
+# A level may centre its beamformer and result ports on the distribution
+# centre of the strip outline in place of the die's centre.
+if { [info exists ::env(STRIP_PORT_CENTRE)] } {
+  set centre_x $::env(STRIP_PORT_CENTRE)
+}
 set die_height [expr { double([$die dy]) / $dbu }]
 
 proc port_names { pattern } {

@@ -16,6 +16,10 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set core [$block getCoreArea]
 set centre_x [expr { ([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2 }]
+# The centre stages follow the ports where a level moves them
+if { [info exists ::env(STRIP_PORT_CENTRE)] } {
+  set centre_x [expr { round($::env(STRIP_PORT_CENTRE) * $dbu) }]
+}
 
 proc partition_pin_x { name pin } {
   set inst [[ord::get_db_block] findInst $name]

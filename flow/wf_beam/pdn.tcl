@@ -21,9 +21,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # never cross them, and the grid builder then stops on channels it cannot
 # repair. Metal5 is therefore striped over the SRAMs only, and the rails reach
 # TopMetal1 through via stacks.
+# A level whose outline has another pitch sets SUPPLY_PITCH and SUPPLY_OFFSET,
+# in um, by the same rule: the first stripe a quarter pitch from the west edge.
+set supply_pitch 72.00
+set supply_offset 13.20
+if { [info exists ::env(SUPPLY_PITCH)] } {
+  set supply_pitch $::env(SUPPLY_PITCH)
+  set supply_offset $::env(SUPPLY_OFFSET)
+}
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 3.0 -pitch 72.00 -offset 13.20 -extend_to_boundary
+add_pdn_stripe -grid core -layer TopMetal1 -width 3.0 -pitch $supply_pitch -offset $supply_offset -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # SRAM GRID

@@ -1,0 +1,142 @@
+export DESIGN_NAME = wf_beam
+export DESIGN_NICKNAME = wf_beam
+export PLATFORM = ihp-sg13g2
+
+REPO_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+WF_BEAM_FLOW := $(REPO_ROOT)/flow/wf_beam
+COMMON_FLOW := $(REPO_ROOT)/flow/common
+
+# NETLIST AND CONSTRAINTS
+export SYNTH_NETLIST_FILES ?= $(REPO_ROOT)/build/fr/wf_beam/synth/wf_beam.v
+export SDC_FILE ?= $(REPO_ROOT)/constraints/wf_beam_func.sdc
+
+# LIBRARIES
+# Liberty comes from the kit itself. The flow's copy of the SRAM views gives
+# A_DOUT a max_capacitance of 6.4e-14 pF, which no net can meet.
+KIT_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+KIT_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
+
+export ADDITIONAL_LEFS = $(KIT_SRAM)/lef/$(SRAM).lef
+export ADDITIONAL_GDS = $(KIT_SRAM)/gds/$(SRAM).gds
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(KIT_CELLS)/sg13g2_stdcell_slow_1p08V_125C.lib $(KIT_SRAM)/lib/$(SRAM)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(KIT_CELLS)/sg13g2_stdcell_fast_1p32V_m40C.lib $(KIT_SRAM)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export TYP_LIB_FILES = $(KIT_CELLS)/sg13g2_stdcell_typ_1p20V_25C.lib $(KIT_SRAM)/lib/$(SRAM)_typ_1p20V_25C.lib
+
+# APPROVED CELLS
+CELL_LIST_DIR ?= $(REPO_ROOT)/build/fr/cells
+-include $(CELL_LIST_DIR)/cells.mk
+ifeq ($(strip $(CELL_LIST_DONT_USE)),)
+  $(error no cell list in $(CELL_LIST_DIR); build it first)
+endif
+export DONT_USE_CELLS = $(CELL_LIST_DONT_USE)
+export CLOCK_BUFFERS = $(CELL_LIST_CLOCK_BUFFERS)
+
+# FLOORPLAN
+# The derivative's outline, derived as release 1.1's was (Rize-WF
+# specification, Full-rate derivative), from the synthesis at two MACs and the
+# growth that release 1.1's routed partition showed (run 020: 522,123 um2 of
+# scan netlist, 568,352 um2 routed, so 8.85% over it):
+#   SRAMs       4 x 784.48 x 191.34 um                 600,410 um2
+#   synthesis   38,042 cells                           556,377 um2
+#   scan        4,922 flops at 14.55 um2 each           71,615 um2
+#   growth      8.85% of the scan netlist               55,587 um2
+#   core        (683,579 + 600,410) / 0.52           2,469,209 um2
+# The strip stays 4.5:1 with the same west end, bands and margins:
+#   250.08 + 4 w + 3 c = 4.5 (h + 120.96)
+# and (w - 9.6) (h - 15.12) = 2,469,209 um2 gives h = 1,470 to 1,476 um and
+# w = 1,706 to 1,713 um for channels of 20 to 40 um. With the TopMetal1 pitch
+# p of release 1.1 (72.00 um), w + c = 24 p leaves a channel of only 17.76 um;
+# p = 72.48 um (151 sites) with w + c = 24 p = 1,739.52 um gives c = 29.76 um,
+# w = 1,709.76 um and h = 1,474.20 um (390 rows with the margins):
+#   core    1,700.16 x 1,459.08 um = 2,480,669 um2, 51.8% planned
+#   strip   7,178.40 x 1,595.16 um, 4.5001:1
+# VSS and VDD stripes alternate every 36.24 um from x = 18.12 um, a quarter
+# pitch from the west edge as in release 1.1, so the top's stripe between two
+# copies runs down the channel.
+export DIE_AREA = 0 0 1709.76 1474.20
+export CORE_AREA = 4.8 7.56 1704.96 1466.64
+export SUPPLY_PITCH = 72.48
+export SUPPLY_OFFSET = 13.32
+
+export MAKE_TRACKS = $(COMMON_FLOW)/tracks.tcl
+export FASTROUTE_TCL = $(COMMON_FLOW)/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(COMMON_FLOW)/scan_swap.tcl
+export IO_CONSTRAINTS = $(WF_BEAM_FLOW)/pins.tcl
+export IO_PLACER_V = Metal4
+export IO_PLACER_H = Metal3
+
+# MACROS
+export MACRO_PLACEMENT_TCL = $(WF_BEAM_FLOW)/macros.tcl
+# The SRAMs are placed by script. A zero halo keeps the flow's macro placer from
+# laying soft blockages over the pin channels, and the rows keep their own halo.
+export MACRO_PLACE_HALO = 0 0
+export MACRO_ROWS_HALO_X = 10
+export MACRO_ROWS_HALO_Y = 3.78
+export TAPCELL_TCL = $(WF_BEAM_FLOW)/rows.tcl
+
+# POWER GRID
+export PDN_TCL = $(WF_BEAM_FLOW)/pdn.tcl
+
+# PLACEMENT
+# The cells fill about 0.32 of the core outside the macros at placement. At a
+# target density of 0.55 they formed one dense mass at the centre, with empty
+# rows along the west edge and under the SRAM column.
+export PLACE_DENSITY = 0.40
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL = $(WF_BEAM_FLOW)/read_nets.tcl
+export POST_GLOBAL_PLACE_TCL = $(WF_BEAM_FLOW)/read_registers.tcl
+export PRE_DETAIL_PLACE_TCL = $(WF_BEAM_FLOW)/channels.tcl
+
+# CLOCK TREE
+# Every level of the tree, the root included, takes approved clock buffers
+# alone, so no minimum-size buffer or inverter can enter it. Leaf clusters of 8
+# keep to the Liberty fanout limit, which binds the tree as well. Without a skew
+# bound the tree builder spends skew on data paths. These options replace the
+# flow's own tree settings.
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15 -no_inverters \
+  -buf_list {$(CLOCK_BUFFERS)} -root_buf {$(CLOCK_BUFFERS)} -tree_buf {$(CLOCK_BUFFERS)} \
+  -sink_clustering_buffer {$(CLOCK_BUFFERS)}
+export PRE_CTS_TCL = $(WF_BEAM_FLOW)/sram_clock_detach.tcl
+# The port budgets follow the tree, so repair waits for the constraints to be
+# read again in the hook, which takes them from CONSTRAINTS_SDC because the
+# flow drops SDC_FILE before this stage.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(WF_BEAM_FLOW)/after_tree.tcl
+export CONSTRAINTS_SDC = $(SDC_FILE)
+export SRAM_CLOCK_LEAD = 0.5
+# Hold into the SRAM data and mask pins needs the extra margin
+export HOLD_SLACK_MARGIN = 0.1
+
+# ROUTING
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export POST_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/report_timing.tcl
+# Decap cells take 80% of every gap in the rows before detailed routing, for
+# the kit's Activ density, and plain fill cells the rest after it. Outside the
+# cell outlines the Activ fill rules leave ground for 1.4% of the partition,
+# against the 2.2 points that it missed. Decaps placed as fill after routing
+# broke rule M1.b. One site stays free at each end of a gap for the pins beside
+# it.
+export PRE_DETAIL_ROUTE_TCL = $(COMMON_FLOW)/decaps.tcl
+export DECAP_CELLS = sg13g2_decap_8 sg13g2_decap_4
+export DECAP_SHARE = 0.8
+export DECAP_MARGIN_SITES = 1
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# FINISHING
+# Metal fill by the project's rules, in shapes along each layer's routing
+# direction. With the platform's 2 x 5 um shapes the kit's density deck found
+# Metal1 to Metal5 at 22 to 34% of the partition, against at least 35%.
+# TopMetal2 is left to chip power, so it gets no fill. The platform sets
+# FILL_CONFIG after this file, hence the override.
+export USE_FILL = 1
+FILL_RULES := $(REPO_ROOT)/build/fr/wf_beam/fill_rules.json
+$(shell mkdir -p $(dir $(FILL_RULES)) && python3 $(COMMON_FLOW)/fill_rules.py $(FILL_RULES))
+override export FILL_CONFIG = $(FILL_RULES)
+# Fill keeps 2 um from the clock tree's upper levels
+export POST_DENSITY_FILL_TCL = $(COMMON_FLOW)/fill_clock.tcl
+export FILL_CLOCK_SPACE = 2.0
+export POST_FINAL_REPORT_TCL = $(COMMON_FLOW)/report_timing.tcl
