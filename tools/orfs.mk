@@ -6,20 +6,22 @@
 ROUTER_EXE ?= /usr/local/bin/laypnr
 LAYOUT_VIEWER ?= openroad
 ORFS_THREADS ?= 4
+BUILD ?= build
 ORFS_PLATFORM := ihp-sg13g2
 
-WF_BEAM_NETLIST ?= build/wf_beam/synth/wf_beam.v
+WF_BEAM_NETLIST ?= $(BUILD)/wf_beam/synth/wf_beam.v
 WF_BEAM_SDC ?= constraints/wf_beam_func.sdc
-WF_BEAM_WORK ?= $(CURDIR)/build/wf_beam/orfs
+WF_BEAM_WORK ?= $(CURDIR)/$(BUILD)/wf_beam/orfs
 WF_BEAM_RESULTS := $(WF_BEAM_WORK)/results/$(ORFS_PLATFORM)/wf_beam/base
-WF_BEAM_LAYOUT ?= $(CURDIR)/build/wf_beam/layout
+WF_BEAM_LAYOUT ?= $(CURDIR)/$(BUILD)/wf_beam/layout
 
 # One thread count and the default placer seed, so that a run repeats exactly
 WF_BEAM_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/wf_beam/config.mk \
+  DESIGN_CONFIG=$(CURDIR)/$(WF_BEAM_CONFIG) \
   WORK_HOME=$(WF_BEAM_WORK) \
   OPENROAD_EXE=$(ROUTER_EXE) \
   NUM_CORES=$(ORFS_THREADS) \
+  CELL_LIST_DIR=$(abspath $(BUILD))/cells \
   SYNTH_NETLIST_FILES=$(abspath $(WF_BEAM_NETLIST)) \
   SDC_FILE=$(abspath $(WF_BEAM_SDC)) \
   -o $(WF_BEAM_RESULTS)/1_2_yosys.v -o $(WF_BEAM_RESULTS)/1_2_yosys.sdc
@@ -39,8 +41,8 @@ WF_BEAM_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # reports, the congestion estimate) void nothing.
 LAYOUT_READERS := flow/common/views.tcl flow/common/picture.tcl flow/common/congestion.tcl \
   flow/common/write_def.tcl flow/common/report_timing.tcl flow/common/check_clock_cells.tcl
-WF_BEAM_CONFIG := flow/wf_beam/config.mk
-WF_BEAM_INPUTS = $(WF_BEAM_NETLIST) $(WF_BEAM_SDC) build/cells/cells.mk
+WF_BEAM_CONFIG := $(call level_flow,wf_beam)/config.mk
+WF_BEAM_INPUTS = $(WF_BEAM_NETLIST) $(WF_BEAM_SDC) $(BUILD)/cells/cells.mk
 
 # $(1) group, $(2) its first section heading (empty for the top of the file),
 # $(3) the heading after it (empty for the end), $(4) further inputs, $(5) the
@@ -51,13 +53,13 @@ define wf_beam_group
 	   $$0 == "# " after { on = 0; seen_after = 1 } on { print } \
 	   END { exit (first != "" && !seen_first) || (after != "" && !seen_after) }' $(WF_BEAM_CONFIG)) || \
 	  { echo "wf_beam: no section '$(2)' or '$(3)' in $(WF_BEAM_CONFIG)"; exit 1; }; \
-	named=$$(echo "$$settings" | grep -o '$$(\(WF_BEAM_FLOW\|COMMON_FLOW\))/[A-Za-z0-9_.]*' | \
-	  sed 's|$$(WF_BEAM_FLOW)|flow/wf_beam|; s|$$(COMMON_FLOW)|flow/common|' | sort -u); \
+	named=$$(echo "$$settings" | grep -o '$$(\(WF_BEAM_FLOW\|LEVEL_FLOW\|COMMON_FLOW\))/[A-Za-z0-9_.]*' | \
+	  sed 's|$$(WF_BEAM_FLOW)|flow/wf_beam|; s|$$(LEVEL_FLOW)|$(call level_flow,wf_beam)|; s|$$(COMMON_FLOW)|flow/common|' | sort -u); \
 	for script in $$named; do \
 	  test -s $$script || { echo "wf_beam: $(WF_BEAM_CONFIG) names $$script, which is missing"; exit 1; }; \
 	done; \
 	sourced=$$(for name in $$(cat $$named /dev/null | grep -o '[A-Za-z0-9_]*\.tcl' | sort -u); do \
-	  ls flow/wf_beam/$$name flow/common/$$name 2>/dev/null; done); \
+	  ls flow/wf_beam/$$name $(call level_flow,wf_beam)/$$name flow/common/$$name 2>/dev/null; done); \
 	scripts=$$(echo $$named $$sourced | tr ' ' '\n' | sort -u | grep -v -x -F $(addprefix -e ,$(LAYOUT_READERS))); \
 	{ echo "$$settings" | sha256sum; sha256sum $(4) $$scripts; } > $(WF_BEAM_WORK)/$(1).new; \
 	if ! cmp -s $(WF_BEAM_WORK)/$(1).new $(WF_BEAM_WORK)/$(1).sha256; then \
@@ -74,7 +76,7 @@ WF_BEAM_START_OVER = rm -rf $(WF_BEAM_WORK)/results $(WF_BEAM_WORK)/logs $(WF_BE
   cp $(WF_BEAM_NETLIST) $(WF_BEAM_RESULTS)/1_2_yosys.v && cp $(WF_BEAM_SDC) $(WF_BEAM_RESULTS)/1_2_yosys.sdc
 wf_beam_clean = $(WF_BEAM_FLOW) $(1) > /dev/null
 
-wf_beam-netlist: $(WF_BEAM_NETLIST) $(WF_BEAM_SDC) build/cells/dont_use.txt
+wf_beam-netlist: $(WF_BEAM_NETLIST) $(WF_BEAM_SDC) $(BUILD)/cells/dont_use.txt
 	@for file in $(WF_BEAM_INPUTS) $(WF_BEAM_CONFIG); do \
 	  test -s $$file || { echo "wf_beam: missing $$file"; exit 1; }; \
 	done
@@ -101,7 +103,7 @@ wf_beam-route: wf_beam-grt
 
 # FINAL LAYOUT
 # The final DEF and GDS go where the sign-off configuration reads them
-WF_BEAM_FINAL ?= $(CURDIR)/build/wf_beam/final
+WF_BEAM_FINAL ?= $(CURDIR)/$(BUILD)/wf_beam/final
 
 # The flow merges the GDS again on every call, with new dates inside, so the
 # final files are replaced only when the layout itself has changed. A signed
@@ -148,7 +150,7 @@ wf_beam-check: wf_beam-place
 # own, from the latest database of the partition (WF_BEAM_VIEW_SOURCE names
 # another stage). The views SDC drops the driving cell of the ports, which the
 # timing model would otherwise count into every arc.
-WF_BEAM_VIEWS ?= $(CURDIR)/build/wf_beam/views
+WF_BEAM_VIEWS ?= $(CURDIR)/$(BUILD)/wf_beam/views
 WF_BEAM_VIEW_STAGES := 6_final 5_route 4_cts 3_place
 WF_BEAM_VIEW_SOURCE ?= $(firstword $(foreach stage,$(WF_BEAM_VIEW_STAGES),\
   $(if $(wildcard $(WF_BEAM_RESULTS)/$(stage).odb),$(stage))))

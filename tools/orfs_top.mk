@@ -6,22 +6,24 @@
 ROUTER_EXE ?= /usr/local/bin/laypnr
 LAYOUT_VIEWER ?= openroad
 ORFS_THREADS ?= 4
+BUILD ?= build
 ORFS_PLATFORM := ihp-sg13g2
 ORFS_PLATFORM_DIR := $(FLOW_HOME)/platforms/$(ORFS_PLATFORM)
 
-RIZE_WF_NETLIST ?= build/rize_wf/synth/rize_wf.v
+RIZE_WF_NETLIST ?= $(BUILD)/rize_wf/synth/rize_wf.v
 RIZE_WF_SDC ?= constraints/rize_wf_func.sdc
-RIZE_WF_WORK := $(CURDIR)/build/rize_wf/orfs
+RIZE_WF_WORK := $(CURDIR)/$(BUILD)/rize_wf/orfs
 RIZE_WF_RESULTS := $(RIZE_WF_WORK)/results/$(ORFS_PLATFORM)/rize_wf/base
 RIZE_WF_REPORTS := $(RIZE_WF_WORK)/reports/$(ORFS_PLATFORM)/rize_wf/base
-RIZE_WF_LAYOUT := $(CURDIR)/build/rize_wf/layout
-WF_BEAM_VIEWS ?= $(CURDIR)/build/wf_beam/views
+RIZE_WF_LAYOUT := $(CURDIR)/$(BUILD)/rize_wf/layout
+WF_BEAM_VIEWS ?= $(CURDIR)/$(BUILD)/wf_beam/views
 
 RIZE_WF_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/rize_wf/config.mk \
+  DESIGN_CONFIG=$(CURDIR)/$(RIZE_WF_CONFIG) \
   WORK_HOME=$(RIZE_WF_WORK) \
   OPENROAD_EXE=$(ROUTER_EXE) \
   NUM_CORES=$(ORFS_THREADS) \
+  CELL_LIST_DIR=$(abspath $(BUILD))/cells \
   SYNTH_NETLIST_FILES=$(abspath $(RIZE_WF_NETLIST)) \
   SDC_FILE=$(abspath $(RIZE_WF_SDC)) \
   WF_BEAM_VIEWS=$(WF_BEAM_VIEWS) \
@@ -37,9 +39,9 @@ RIZE_WF_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # those source, and starts over with every later stage when it changes. A new
 # netlist, SDC, cell list or partition abstract or timing view voids the whole
 # layout, and a new partition GDS only the finishing.
-RIZE_WF_CONFIG := flow/rize_wf/config.mk
+RIZE_WF_CONFIG := $(call level_flow,rize_wf)/config.mk
 RIZE_WF_INPUTS = $(RIZE_WF_NETLIST) $(RIZE_WF_SDC) $(WF_BEAM_VIEWS)/wf_beam.lef \
-  $(WF_BEAM_VIEWS)/wf_beam_slow.lib $(WF_BEAM_VIEWS)/wf_beam_fast.lib build/cells/cells.mk
+  $(WF_BEAM_VIEWS)/wf_beam_slow.lib $(WF_BEAM_VIEWS)/wf_beam_fast.lib $(BUILD)/cells/cells.mk
 
 # $(1) group, $(2) its first section heading (empty for the top of the file),
 # $(3) the heading after it (empty for the end), $(4) further inputs, $(5) the
@@ -50,13 +52,13 @@ define rize_wf_group
 	   $$0 == "# " after { on = 0; seen_after = 1 } on { print } \
 	   END { exit (first != "" && !seen_first) || (after != "" && !seen_after) }' $(RIZE_WF_CONFIG)) || \
 	  { echo "rize_wf: no section '$(2)' or '$(3)' in $(RIZE_WF_CONFIG)"; exit 1; }; \
-	named=$$(echo "$$settings" | grep -o '$$(\(RIZE_WF_FLOW\|COMMON_FLOW\))/[A-Za-z0-9_.]*' | \
-	  sed 's|$$(RIZE_WF_FLOW)|flow/rize_wf|; s|$$(COMMON_FLOW)|flow/common|' | sort -u); \
+	named=$$(echo "$$settings" | grep -o '$$(\(RIZE_WF_FLOW\|LEVEL_FLOW\|COMMON_FLOW\))/[A-Za-z0-9_.]*' | \
+	  sed 's|$$(RIZE_WF_FLOW)|flow/rize_wf|; s|$$(LEVEL_FLOW)|$(call level_flow,rize_wf)|; s|$$(COMMON_FLOW)|flow/common|' | sort -u); \
 	for script in $$named; do \
 	  test -s $$script || { echo "rize_wf: $(RIZE_WF_CONFIG) names $$script, which is missing"; exit 1; }; \
 	done; \
 	sourced=$$(for name in $$(cat $$named /dev/null | grep -o '[A-Za-z0-9_]*\.tcl' | sort -u); do \
-	  ls flow/rize_wf/$$name flow/common/$$name 2>/dev/null; done); \
+	  ls flow/rize_wf/$$name $(call level_flow,rize_wf)/$$name flow/common/$$name 2>/dev/null; done); \
 	scripts=$$(echo $$named $$sourced | tr ' ' '\n' | sort -u | grep -v -x -F $(addprefix -e ,$(LAYOUT_READERS))); \
 	{ echo "$$settings" | sha256sum; sha256sum $(4) $$scripts; } > $(RIZE_WF_WORK)/$(1).new; \
 	if ! cmp -s $(RIZE_WF_WORK)/$(1).new $(RIZE_WF_WORK)/$(1).sha256; then \
@@ -106,7 +108,7 @@ rize_wf-route: rize_wf-grt
 # merges the GDS again on every call, with new dates inside, so the final
 # files are replaced only when the top's layout or the partition's GDS has
 # changed.
-RIZE_WF_FINAL ?= $(CURDIR)/build/rize_wf/final
+RIZE_WF_FINAL ?= $(CURDIR)/$(BUILD)/rize_wf/final
 
 rize_wf-final: rize_wf-route
 	@test -s $(WF_BEAM_VIEWS)/wf_beam.gds || \
@@ -127,7 +129,7 @@ rize_wf-final: rize_wf-route
 # The top's abstract and one Liberty view per corner for chip integration,
 # each in a laypnr session of its own, from the final database and its
 # extracted parasitics, with the partition's view of the same corner.
-RIZE_WF_VIEWS ?= $(CURDIR)/build/rize_wf/views
+RIZE_WF_VIEWS ?= $(CURDIR)/$(BUILD)/rize_wf/views
 RIZE_WF_KIT_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell
 RIZE_WF_CORNER_slow := slow_1p08V_125C
 RIZE_WF_CORNER_typ := typ_1p20V_25C

@@ -1,6 +1,6 @@
 # SETTINGS
 # Words: name=value settings, then the RTL files in order.
-array set setting {top {} out {} sdc {} dont_use {} macros {} blackbox {} blackbox_lib {} resets {} threads 4 effort medium}
+array set setting {top {} out {} sdc {} dont_use {} macros {} blackbox {} blackbox_lib {} resets {} defines {} threads 4 effort medium}
 set files {}
 foreach word $argv {
     if {[regexp {^([a-z_]+)=(.*)$} $word -> key value]} {
@@ -57,6 +57,9 @@ if {[llength $setting(resets)]} { set_reset_inputs $setting(resets) }
 
 # SOURCES
 set read_options [list -top $top]
+foreach define $setting(defines) {
+    lappend read_options -define $define
+}
 foreach module $setting(blackbox) {
     lappend read_options -blackbox $module
 }
