@@ -132,7 +132,7 @@ CI_KEEP = $(addprefix -o ,$(BUILD)/cells/inputs.sha256 $(BUILD)/wf_beam/synth/in
 
 CI_STEPS := bench-wf_beam bench-rize_wf synth place-wf_beam placement-wf_beam equiv-wf_beam \
   early-wf_beam early-rize_wf floorplan-wf_beam cells scan-wf_beam reset-rize_wf macs2-rize_wf \
-  macs3-rize_wf
+  macs3-rize_wf bench-wf_beam_fr bench-rize_wf_fr synth-fr cells-fr
 
 CI_MAKE_bench-wf_beam := wf_beam-test
 CI_MAKE_bench-rize_wf := rize_wf-test
@@ -151,6 +151,14 @@ CI_MAKE_reset-rize_wf := rize_wf-reset-rtl
 CI_MAKE_macs2-rize_wf := rize_wf-macs2
 CI_MAKE_macs3-rize_wf := rize_wf-macs3
 
+# The full-rate derivative: its lock, design and bench checks, and its synthesis with the cell list
+CI_KEEP_FR = $(addprefix -o ,build/fr/cells/inputs.sha256 build/fr/wf_beam/synth/inputs.sha256 \
+  build/fr/rize_wf/synth/inputs.sha256)
+CI_MAKE_bench-wf_beam_fr := VARIANT=fr TEST_CHECKS=lock,design,bench wf_beam-test
+CI_MAKE_bench-rize_wf_fr := VARIANT=fr TEST_CHECKS=lock,design,bench rize_wf-test
+CI_MAKE_synth-fr := VARIANT=fr -j 2 synth
+CI_MAKE_cells-fr = VARIANT=fr $(CI_KEEP_FR) check-cells
+
 CI_NEEDS_place-wf_beam := synth
 CI_NEEDS_placement-wf_beam := place-wf_beam
 CI_NEEDS_equiv-wf_beam := place-wf_beam
@@ -159,6 +167,7 @@ CI_NEEDS_early-rize_wf := synth
 CI_NEEDS_floorplan-wf_beam := place-wf_beam
 CI_NEEDS_cells := synth place-wf_beam
 CI_NEEDS_scan-wf_beam := place-wf_beam
+CI_NEEDS_cells-fr := synth-fr
 
 ci:
 	@rm -rf $(CI_DIR)
@@ -218,6 +227,11 @@ signoff-layout:
 	$(MAKE) --no-print-directory rize_wf-synth
 	$(MAKE) --no-print-directory rize_wf-final
 	$(MAKE) --no-print-directory rize_wf-views
+
+# The full-rate derivative, from a clean checkout, as make signoff builds the release
+.PHONY: signoff-fr
+signoff-fr:
+	$(MAKE) --no-print-directory VARIANT=fr signoff
 
 # SIGNOFF_FLAGS passes --release and --record to both runs for a release.
 signoff-wf_beam signoff-rize_wf: signoff-%:

@@ -33,6 +33,7 @@ set layer ""
 set stripes(VDD) {}
 set stripes(VSS) {}
 set input_pin {}
+set output_pin {}
 foreach line $lines {
   set words [regexp -all -inline {\S+} $line]
   switch -- [lindex $words 0] {
@@ -47,6 +48,9 @@ foreach line $lines {
       }
       if { $pin eq "in_valid" } {
         set input_pin [lrange $words 1 4]
+      }
+      if { $pin eq "out_valid" } {
+        set output_pin [lrange $words 1 4]
       }
     }
   }
@@ -115,17 +119,21 @@ if { abs($aspect - 4.5) > 0.01 } {
   fail [format "die %.2f x %.2f has an aspect of %.3f, not 4.5 within 0.01" $die_width $die_height $aspect]
 }
 
-# DISTRIBUTION CENTRE
-# Midway between the input pins (in_valid) of partitions 1 and 2, where the
-# distribution and merge are equally far from the two near partitions. A level
-# may put its beamformer and result ports and its centre stages there.
-if { [llength $input_pin] != 4 } {
-  fail "$lef_file has no in_valid pin"
+# PORT CENTRES
+# Midway between the input pins (in_valid) of partitions 1 and 2, and midway
+# between their output pins (out_valid), where the distribution and the merge
+# are equally far from the two near partitions. A level may put its
+# beamformer and result ports and its centre stages there.
+foreach {name rect} [list in_valid $input_pin out_valid $output_pin] {
+  if { [llength $rect] != 4 } {
+    fail "$lef_file has no $name pin"
+  }
+  set pin_x [expr { ([lindex $rect 0] + [lindex $rect 2]) / 2.0 }]
+  lappend pin_centres [snap_up [expr { $west_end + 1.5 * ($width + $channel) + $pin_x }] $site_width]
 }
-set input_x [expr { ([lindex $input_pin 0] + [lindex $input_pin 2]) / 2.0 }]
-set pin_centre [snap_up [expr { $west_end + 1.5 * ($width + $channel) + $input_x }] $site_width]
+lassign $pin_centres pin_centre result_centre
 
-puts [format "%.3f %.3f %.3f %.3f  %.3f %.3f %.3f %.3f  %.3f %.3f %.3f %.3f %.3f" \
+puts [format "%.3f %.3f %.3f %.3f  %.3f %.3f %.3f %.3f  %.3f %.3f %.3f %.3f %.3f %.3f" \
   0 0 $die_width $die_height \
   $margin_west $margin_y $die_width [expr { $die_height - $margin_y }] \
-  $channel $band $west_end $aspect $pin_centre]
+  $channel $band $west_end $aspect $pin_centre $result_centre]

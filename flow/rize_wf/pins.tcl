@@ -10,10 +10,12 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set die [$block getDieArea]
 set centre_x [expr { double([$die xMin] + [$die xMax]) / 2 / $dbu }]
-# A level may centre its beamformer and result ports on the distribution
-# centre of the strip outline in place of the die's centre.
+set result_x $centre_x
+# A level may centre its beamformer ports and its result ports on the port
+# centres of the strip outline in place of the die's centre.
 if { [info exists ::env(STRIP_PORT_CENTRE)] } {
   set centre_x $::env(STRIP_PORT_CENTRE)
+  set result_x $::env(STRIP_RESULT_CENTRE)
 }
 set die_height [expr { double([$die dy]) / $dbu }]
 
@@ -57,7 +59,7 @@ set_io_pin_constraint -region top:[expr { $centre_x - 2 }]-[expr { $centre_x + 6
 
 # SOUTH EDGE
 set result_ports [concat res_valid res_ready res_last res_first [port_names res_data*]]
-set_io_pin_constraint -region bottom:[expr { $centre_x - 60 }]-[expr { $centre_x + 60 }] \
+set_io_pin_constraint -region bottom:[expr { $result_x - 60 }]-[expr { $result_x + 60 }] \
   -pin_names $result_ports -group -order
 
 # WEST EDGE

@@ -16,9 +16,18 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set core [$block getCoreArea]
 set centre_x [expr { ([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2 }]
-# The centre stages follow the ports where a level moves them
+set centre(north) $centre_x
+set centre(south) $centre_x
+set centre_offset [expr { round(250 * $dbu) }]
+
+# A level may move its beamformer ports (north) and result ports (south) off
+# the die's centre, and the centre stages of each band follow its ports. The
+# input register and the line control then get a region between the centre
+# stages, which stand further out to make room for it.
 if { [info exists ::env(STRIP_PORT_CENTRE)] } {
-  set centre_x [expr { round($::env(STRIP_PORT_CENTRE) * $dbu) }]
+  set centre(north) [expr { round($::env(STRIP_PORT_CENTRE) * $dbu) }]
+  set centre(south) [expr { round($::env(STRIP_RESULT_CENTRE) * $dbu) }]
+  set centre_offset [expr { round($::env(STAGE_CENTRE_OFFSET) * $dbu) }]
 }
 
 proc partition_pin_x { name pin } {
@@ -64,29 +73,30 @@ foreach side {north south} {
 
 # The centre stages stand either side of the input and output registers,
 # which keep the middle under their pins.
-set centre_offset [expr { round(250 * $dbu) }]
-set west_of_centre [expr { $centre_x - $centre_offset }]
-set east_of_centre [expr { $centre_x + $centre_offset }]
+foreach side {north south} {
+  set west_of_centre($side) [expr { $centre($side) - $centre_offset }]
+  set east_of_centre($side) [expr { $centre($side) + $centre_offset }]
+}
 
 # Stage, band and centre x of its region. The reset synchronizer of each group
 # of stages shares the region of the stage that it stands beside, so that no
 # synchronized reset runs far along the band. The centre synchronizers are left
 # to the placer, beside the centre stages and the input and output registers.
 set stages [list \
-  u_dist.u_west_centre     north $west_of_centre \
-  u_dist.u_east_centre     north $east_of_centre \
+  u_dist.u_west_centre     north $west_of_centre(north) \
+  u_dist.u_east_centre     north $east_of_centre(north) \
   u_dist.u_west_near       north $in_pin(1) \
-  u_dist.u_west_near_pass  north [expr { ($centre_x + $in_pin(0)) / 2 }] \
+  u_dist.u_west_near_pass  north [expr { ($centre(north) + $in_pin(0)) / 2 }] \
   u_dist.u_west_far        north $in_pin(0) \
   u_dist.u_east_near       north $in_pin(2) \
-  u_dist.u_east_near_pass  north [expr { ($centre_x + $in_pin(3)) / 2 }] \
+  u_dist.u_east_near_pass  north [expr { ($centre(north) + $in_pin(3)) / 2 }] \
   u_dist.u_east_far        north $in_pin(3) \
   u_merge.u_west_far       south [expr { ($out_pin(0) + $out_pin(1)) / 2 }] \
   u_merge.u_west_near      south $out_pin(1) \
   u_merge.u_west_near_join south $out_pin(1) \
-  u_merge.u_west_centre    south $west_of_centre \
-  u_merge.u_output         south $centre_x \
-  u_merge.u_east_centre    south $east_of_centre \
+  u_merge.u_west_centre    south $west_of_centre(south) \
+  u_merge.u_output         south $centre(south) \
+  u_merge.u_east_centre    south $east_of_centre(south) \
   u_merge.u_east_near      south $out_pin(2) \
   u_merge.u_east_near_join south $out_pin(2) \
   u_merge.u_east_far       south [expr { ($out_pin(2) + $out_pin(3)) / 2 }] \
@@ -98,6 +108,14 @@ set stages [list \
   u_merge.u_west_near_rst_sync  south $out_pin(1) \
   u_merge.u_east_near_rst_sync  south $out_pin(2) \
   u_merge.u_east_far_rst_sync   south [expr { ($out_pin(2) + $out_pin(3)) / 2 }]]
+
+# A level that moves the ports off the die's centre puts the rest of the
+# distribution and merge with them: the input register, the line control and
+# the merge's own control. Left out, they stayed by the die's centre, 350 um
+# and more east of the ports, and the north band overflowed between them.
+if { [info exists ::env(STRIP_PORT_CENTRE)] } {
+  lappend stages u_dist north $centre(north) u_merge south $centre(south)
+}
 
 # REGISTERS OF EACH STAGE
 foreach {stage side x} $stages {
@@ -208,7 +226,7 @@ foreach key $places {
   foreach other $boxes {
     lassign $other ox1 oy1 ox2 oy2 oname
     if { $x1 < $ox2 && $ox1 < $x2 && $y1 < $oy2 && $oy1 < $y2 } {
-      set shift [expr { $x >= $centre_x ? $ox2 - $x1 : $ox1 - $x2 }]
+      set shift [expr { $x >= $centre($side) ? $ox2 - $x1 : $ox1 - $x2 }]
       set x1 [expr { $x1 + $shift }]
       set x2 [expr { $x2 + $shift }]
     }

@@ -47,15 +47,18 @@ export CORE_AREA = $(wordlist 5,8,$(STRIP))
 export STRIP_CHANNEL = $(word 9,$(STRIP))
 export STRIP_BAND = $(word 10,$(STRIP))
 export STRIP_WEST_END = $(word 11,$(STRIP))
-# The beamformer and result ports, the clock and core reset ports and the
-# centre stages of the distribution and merge stand midway between the input
-# pins of partitions 1 and 2, not at the die's centre. The partitions' pins
-# lie at their west ends, so at the die's centre partition 2's pins would be
-# 340 um east of the ports and partition 1's 1,400 um west, and the east half
+# The beamformer ports, clk_core and rst_core_n stand midway between the
+# input pins of partitions 1 and 2, and the result ports midway between their
+# output pins, not at the die's centre. The partition's pins lie in the west
+# half of its edges, so at the die's centre partition 2's input pins would be
+# 517 um east of the ports and partition 1's 1,223 um west, and the east half
 # of the distribution would crowd the north band over partition 2's pins, as
-# it did in release 1.1 (run 015). Midway, both near partitions are 870 um
-# away and both far ones 2,610 um.
+# it did in release 1.1 (run 015). The centre stages of each band follow its
+# ports, 360 um either side, with the input register and line control, or the
+# output register and merge control, between them.
 export STRIP_PORT_CENTRE = $(word 13,$(STRIP))
+export STRIP_RESULT_CENTRE = $(word 14,$(STRIP))
+export STAGE_CENTRE_OFFSET = 360
 
 export MAKE_TRACKS = $(COMMON_FLOW)/tracks.tcl
 export FASTROUTE_TCL = $(RIZE_WF_FLOW)/fastroute.tcl

@@ -34,31 +34,26 @@ export DONT_USE_CELLS = $(CELL_LIST_DONT_USE)
 export CLOCK_BUFFERS = $(CELL_LIST_CLOCK_BUFFERS)
 
 # FLOORPLAN
-# The derivative's outline, derived as release 1.1's was (Rize-WF
-# specification, Full-rate derivative), from the synthesis at two MACs and the
-# growth that release 1.1's routed partition showed (run 020: 522,123 um2 of
-# scan netlist, 568,352 um2 routed, so 8.85% over it):
+# The derivative's outline (Rize-WF specification, Full-rate derivative). A
+# first outline from the synthesis at two MACs and release 1.1's growth over
+# its scan netlist (8.85%) routed to 51.3%: the trial's routed partition
+# holds 673,289 um2 of cells, 7.2% over its scan netlist of 627,992 um2. The
+# outline is derived again from that measurement:
 #   SRAMs       4 x 784.48 x 191.34 um                 600,410 um2
-#   synthesis   38,042 cells                           556,377 um2
-#   scan        4,922 flops at 14.55 um2 each           71,615 um2
-#   growth      8.85% of the scan netlist               55,587 um2
-#   core        (683,579 + 600,410) / 0.52           2,469,209 um2
-# The strip stays 4.5:1 with the same west end, bands and margins:
+#   cells       routed in the trial                    673,289 um2
+#   core        (673,289 + 600,410) / 0.52           2,449,421 um2
+# With the strip's west end, bands and margins kept,
 #   250.08 + 4 w + 3 c = 4.5 (h + 120.96)
-# and (w - 9.6) (h - 15.12) = 2,469,209 um2 gives h = 1,470 to 1,476 um and
-# w = 1,706 to 1,713 um for channels of 20 to 40 um. With the TopMetal1 pitch
-# p of release 1.1 (72.00 um), w + c = 24 p leaves a channel of only 17.76 um;
-# p = 72.48 um (151 sites) with w + c = 24 p = 1,739.52 um gives c = 29.76 um,
-# w = 1,709.76 um and h = 1,474.20 um (390 rows with the margins):
-#   core    1,700.16 x 1,459.08 um = 2,480,669 um2, 51.8% planned
-#   strip   7,178.40 x 1,595.16 um, 4.5001:1
-# VSS and VDD stripes alternate every 36.24 um from x = 18.12 um, a quarter
-# pitch from the west edge as in release 1.1, so the top's stripe between two
-# copies runs down the channel.
-export DIE_AREA = 0 0 1709.76 1474.20
-export CORE_AREA = 4.8 7.56 1704.96 1466.64
-export SUPPLY_PITCH = 72.48
-export SUPPLY_OFFSET = 13.32
+# and (w - 9.6) (h - 15.12) = 2,449,421 um2. At release 1.1's supply pitch
+# p = 72.00 um, w + c = 24 p = 1,728.00 um with c = 35.04 um gives
+# w = 1,692.96 um and h = 1,462.86 um (383 core rows):
+#   core    1,683.36 x 1,447.74 um = 2,437,068 um2, 52.3% from the trial's cells
+#   strip   7,127.04 x 1,583.82 um, 4.4999:1
+# The supply stripes keep release 1.1's phase, a quarter pitch from the west
+# edge, so the top's stripe between two copies runs 0.5 um from the middle
+# of the channel.
+export DIE_AREA = 0 0 1692.96 1462.86
+export CORE_AREA = 4.8 7.56 1688.16 1455.30
 
 export MAKE_TRACKS = $(COMMON_FLOW)/tracks.tcl
 export FASTROUTE_TCL = $(COMMON_FLOW)/fastroute.tcl
