@@ -106,7 +106,7 @@ endef
 reset-check: rize_wf-reset-rtl rize_wf-reset-netlist
 
 rize_wf-reset-rtl: $(RESET_RTL)
-	$(call reset_check,rtl,$(POPPY) sim --threads $(SIM_THREADS),$(RESET_RTL))
+	$(call reset_check,rtl,$(POPPY) sim --threads $(SIM_THREADS) $(addprefix +define+,$(call design_defines,rize_wf)),$(RESET_RTL))
 
 rize_wf-reset-netlist: $(RESET_NETLISTS)
 	$(call reset_check,netlist,$(POPPY_NETLIST),$(RESET_NETLISTS))
