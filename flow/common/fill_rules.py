@@ -42,24 +42,28 @@ FILL_DATATYPE = 22
 OUTLINE = {'layer': 39, 'datatype': 4}
 
 
-def rules():
+def rules(space_to_wire=SPACE_TO_WIRE, space_to_fill=SPACE_TO_FILL):
     layers = {}
     for name, number, direction in LAYERS:
         widths, heights = (ALONG, ACROSS) if direction == 'horizontal' else (ACROSS, ALONG)
         layers[name] = {
             'layer': number, 'datatype': 0, 'name': name, 'space_to_outline': 0,
             'non-opc': {'datatype': FILL_DATATYPE, 'width': widths, 'height': heights,
-                        'space_to_fill': SPACE_TO_FILL, 'space_to_non_fill': SPACE_TO_WIRE},
+                        'space_to_fill': space_to_fill, 'space_to_non_fill': space_to_wire},
         }
     layers['TopMetal1'] = TOP_METAL1
     return {'layers': layers, 'outline': OUTLINE}
 
 
 def main():
-    if len(sys.argv) != 2:
-        sys.exit('usage: fill_rules.py OUT_JSON')
+    # A level may give both spacings, in um, down to the kit's 0.42 um
+    if len(sys.argv) not in (2, 4):
+        sys.exit('usage: fill_rules.py OUT_JSON [SPACE_TO_WIRE SPACE_TO_FILL]')
     out = sys.argv[1]
-    text = json.dumps(rules(), indent=2) + '\n'
+    spacings = [float(value) for value in sys.argv[2:]]
+    if any(value < 0.42 for value in spacings):
+        sys.exit('fill_rules.py: a spacing under the kit\'s 0.42 um')
+    text = json.dumps(rules(*spacings), indent=2) + '\n'
     try:
         with open(out) as handle:
             if handle.read() == text:

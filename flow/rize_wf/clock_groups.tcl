@@ -97,7 +97,22 @@ proc clock_groups::view_insertion { corner cell pin slew } {
     }
     if { [regexp {max_clock_tree_path;\s*cell_rise\s*\(\s*(\w+)\s*\)\s*\{\s*values\s*\(\s*"([^"]*)"} $rest -> \
       template values] } {
-      return [table_value $text $template $values $slew]
+      set insertion [table_value $text $template $values $slew]
+      # With CLOCK_PARTITION_TARGET = boundary the target is the partition's
+      # boundary registers, from the file beside the view, at the pin's slew
+      if { [info exists ::env(CLOCK_PARTITION_TARGET)] && $::env(CLOCK_PARTITION_TARGET) eq "boundary" } {
+        set boundary_file [file rootname $file].boundary
+        if { [catch { open $boundary_file } handle] } {
+          error "clock groups: no boundary registers file $boundary_file beside the $corner view"
+        }
+        set line [gets $handle]
+        close $handle
+        if { ![regexp {boundary_mean ([0-9.]+)} $line -> mean] } {
+          error "clock groups: no boundary mean in $boundary_file"
+        }
+        set insertion [expr { $mean + $insertion - [table_value $text $template $values 0.0] }]
+      }
+      return $insertion
     }
     break
   }

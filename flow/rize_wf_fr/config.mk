@@ -125,6 +125,13 @@ export CLOCK_TRUNK_SPACING = Metal2:Metal5 *2
 # inside its 0.1 ns, since a tap's registers spread about its mean: planned at
 # 0.1, one pin read 0.105 ns at the fast corner.
 export CLOCK_SKEW_BUDGET = slow 0.2 fast 0.08
+# The two-MAC partition's registers spread over 0.38 ns at the slow corner,
+# and those at its ports arrive 0.29 ns before its latest one, which the
+# view's clock tree path gives. Balanced to that, the top's boundary
+# registers stood 0.19 ns late and 186 of 453 pins missed the boundary skew
+# budget (runs/023). The pin drivers' chains therefore aim at the mean of
+# the partition's boundary registers, which the partition's views give.
+export CLOCK_PARTITION_TARGET = boundary
 export CLOCK_BALANCE_ROUNDS = 8
 export CLOCK_CHAIN_LONGEST = 24
 # Every chain keeps this much delay, in ns, so that the trim after routing

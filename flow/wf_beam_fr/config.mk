@@ -129,7 +129,11 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 # FILL_CONFIG after this file, hence the override.
 export USE_FILL = 1
 FILL_RULES := $(REPO_ROOT)/build/fr/wf_beam/fill_rules.json
-$(shell mkdir -p $(dir $(FILL_RULES)) && python3 $(COMMON_FLOW)/fill_rules.py $(FILL_RULES))
+# The two-MAC logic leaves less free ground on Metal2 and Metal3: at the
+# project's 0.6 um from wires and 0.48 um between fill shapes the density deck
+# read 34.00% and 34.11% against 35% (runs/023), so fill keeps the kit's
+# 0.42 um to both. The fill bound measures what the closer fill costs.
+$(shell mkdir -p $(dir $(FILL_RULES)) && python3 $(COMMON_FLOW)/fill_rules.py $(FILL_RULES) 0.42 0.42)
 override export FILL_CONFIG = $(FILL_RULES)
 # Fill keeps 2 um from the clock tree's upper levels
 export POST_DENSITY_FILL_TCL = $(COMMON_FLOW)/fill_clock.tcl
