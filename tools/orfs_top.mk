@@ -41,7 +41,8 @@ RIZE_WF_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # layout, and a new partition GDS only the finishing.
 RIZE_WF_CONFIG := $(call level_flow,rize_wf)/config.mk
 RIZE_WF_INPUTS = $(RIZE_WF_NETLIST) $(RIZE_WF_SDC) $(WF_BEAM_VIEWS)/wf_beam.lef \
-  $(WF_BEAM_VIEWS)/wf_beam_slow.lib $(WF_BEAM_VIEWS)/wf_beam_fast.lib $(BUILD)/cells/cells.mk
+  $(WF_BEAM_VIEWS)/wf_beam_slow.lib $(WF_BEAM_VIEWS)/wf_beam_fast.lib $(BUILD)/cells/cells.mk \
+  $(wildcard $(WF_BEAM_VIEWS)/wf_beam_slow.boundary $(WF_BEAM_VIEWS)/wf_beam_fast.boundary)
 
 # $(1) group, $(2) its first section heading (empty for the top of the file),
 # $(3) the heading after it (empty for the end), $(4) further inputs, $(5) the
