@@ -392,6 +392,107 @@ reading, and G5 from the density deck of release 1.0 (run 017).
      - runs/019 (free ground, trials, fill bound); runs/020: the density
        deck finds TM2.c alone at each level on the release 1.1 GDS
 
+The full-rate derivative's plan (Rize-WF specification, Full-rate
+derivative) was reviewed once more before its first full routing, against the
+requirements and the derivative's locked limits alone. D1 to D12 came from
+that reading. A trial layout of the partition had been routed before it, on
+the first outline (runs/021).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 32 23
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The plan gave the cells' share of the core outside the macros at
+       placement as 0.37, where its own table gives 0.33; at 0.37 the
+       partition would stand at 52.2% before the tree.
+     - medium
+     - The share is 0.34 on the derived outline, from the trial's routed
+       cells; the outline was derived again from them.
+     - runs/021, runs/022: utilization 52.3%
+   * - D2
+     - The two-MAC partition's clock figures had no run behind them, and
+       its register spread (0.22 ns and more) uses half the boundary skew
+       budget before the top adds any.
+     - medium
+     - Figures taken from the routed partition. The spread was 0.38 ns, and
+       the top's chains first aimed at the latest register and missed the
+       budget on 186 pins; they now aim at the mean of the partition's
+       boundary registers, which its views give.
+     - runs/022, runs/023: boundary skew
+   * - D3
+     - Centring the ports on the near partitions' input pins was untested,
+       and the pass stage toward partition 3 lands over partition 2's
+       configuration pins, where release 1.1 overflowed.
+     - medium
+     - Judged at global route: with the ports at the die's centre the
+       trial overflowed 185 tracks; with the ports, the centre stages and the
+       input register's region moved, 4 tracks in the west end and none in
+       the north band.
+     - runs/021, runs/022
+   * - D4
+     - Static IR drop was not estimated for the taller partition at full
+       rate.
+     - medium
+     - The plan gives the scaling; sign-off measures the drop with the
+       workload's activity at both levels.
+     - runs/023: ir
+   * - D5
+     - Full rate leaves 82 cycles a line of overhead against the goal of
+       0.99 samples a cycle, with no simulation cited.
+     - medium
+     - The locked bench's workload run at two MACs measures 0.9999.
+     - |workload| at two MACs, runs/023: goals
+   * - D6
+     - The result ports were centred on the input pins, so the merge's
+       hop to partition 3's output pins reached 1.36 to 1.78 mm.
+     - low
+     - ``res_*`` and the merge's centre stages stand midway between the near
+       partitions' output pins; no merge hop is over 0.87 mm.
+     - runs/022
+   * - D7
+     - The configuration broadcast and status chain were not derived again.
+     - low
+     - One stage a partition, hops of 1,728 um; the top's slack at global
+       route and sign-off include them.
+     - runs/022, runs/023: slack
+   * - D8
+     - The clock branches to partitions 0 and 3 were said to be equal;
+       they differ by about 146 um.
+     - low
+     - Claim dropped. The chains absorb the difference.
+     - runs/023: boundary skew
+   * - D9
+     - The outline's ranges were off by a few um, and release 1.1's pitch
+       fits with a 35.04 um channel.
+     - low
+     - Ranges corrected. The outline derived again from the trial uses
+       release 1.1's pitch and that channel.
+     - runs/022
+   * - D10
+     - At run 011's growth the first outline stood 0.2 points over the
+       utilization floor.
+     - low
+     - The trial routed to 51.3%; the outline derived from it gives 52.3%.
+     - runs/021, runs/022
+   * - D11
+     - The specification's cell counts, grid text and logic column width
+       disagreed.
+     - low
+     - Counts given with their synthesis; the derivative's grid and column
+       stated in its own section.
+     - specification
+   * - D12
+     - The moved ports and the taller die were not stated for integration.
+     - low
+     - Given in the README's derivative table and in the specification.
+     - README
+
 The bench runs are selected by the plusargs shown, as listed for the top's
 sign-off.
 

@@ -1081,6 +1081,213 @@ lower layers, and 0.8% to the top, whose current runs in TopMetal1 stripes.
 The activity comes from the workload run.
 
 
+Full-rate derivative
+====================
+
+Release 1.1 has one projection MAC a partition, and its input link sustains
+half a sample a cycle. The full-rate derivative builds the same frozen RTL
+(commit bd68225) with ``WF_NUM_MACS = 2``, which sustains one sample a cycle
+across the four beams (see NUM_MACS). Its levels are ``wf_beam_fr`` and
+``rize_wf_fr``. The modules keep the names ``wf_beam`` and ``rize_wf``, the
+partition is instantiated with no parameter override, and clocks, modes, port
+prefixes, port budgets, IR drop shares and routing layers are those of release
+1.1. ``make VARIANT=fr`` builds it in a folder of its own (``build/fr``) from
+its own design files, layout settings and sign-off configurations, with the
+scripts that build release 1.1, and ``make signoff-fr`` rebuilds and signs it
+off from a clean checkout.
+
+The locked testbench runs at two MACs unchanged. Its workload run measures
+0.9999 samples a cycle at the top (8,192 samples of the third line in 8,193
+cycles), against the goal of 0.99, and the partition asserts the 90-cycle
+gate latency at N = 16 and third order in every run.
+
+Size
+----
+
+Synthesized with the same script and cell list:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Level
+     - One MAC (release 1.1)
+     - Two MACs
+     - Limit at two MACs
+   * - partition cells, registers
+     - 28,277, 4,508
+     - 38,042, 4,922
+     - 76,000 cells
+   * - partition area without the SRAMs
+     - 456,530 um2
+     - 556,377 um2
+     -
+   * - top cells, registers
+     - 11,407, 2,847
+     - 11,414, 2,847
+     - 24,000 cells
+
+The second lane adds its multiply-accumulate, its share of the sample pairs'
+read multiplexers and its reconstruction path, 22% more cell area than one
+MAC. The top differs only in the partition's timing view that it is
+synthesized against. The one-MAC counts here are those of the same synthesis
+script at the commit that adds the derivative (28,273 partition cells at RTL
+freeze and 11,403 top cells in run 020 came from earlier versions of it).
+
+Partition outline
+-----------------
+
+A first outline was derived as release 1.1's (Partition outline), from the
+two-MAC synthesis and release 1.1's growth over its scan netlist (run 020:
+568,352 um2 routed from 522,123 um2, 8.85%):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Area (um2)
+   * - SRAMs, 4 x 784.48 x 191.34 um
+     - 600,410
+   * - standard cells after synthesis at two MACs, 38,042 cells
+     - 556,377
+   * - scan flops in place of the 4,922 flops, 14.55 um2 more each
+     - 71,615
+   * - clock tree and repair, 8.85% of the scan netlist
+     - 55,587
+   * - core, (683,579 + 600,410) / 0.52
+     - 2,469,209
+
+The strip keeps its west end, bands and margins, so with the partition width
+w, height h and channel c:
+
+   250.08 + 4w + 3c = 4.5 (h + 120.96)
+
+   (w - 9.6)(h - 15.12) = core area
+
+and w + c must be a whole number of supply pitches on the site grid. That
+first outline, 1,709.76 x 1,474.20 um at a pitch of 72.48 um, routed to
+51.3% in the trial (runs/021). The routed cells took 673,289 um2, only 7.2%
+over the scan netlist, so the outline was derived again from that
+measurement:
+
+   core = (673,289 + 600,410) / 0.52 = 2,449,421 um2
+
+For c from 20 to 40 um this gives h = 1,462 to 1,468 um and w = 1,703 to
+1,695 um. At release 1.1's pitch of 72.00 um, 24 pitches with c = 35.04 um
+give w = 1,692.96 um, and h rounds to 383 core rows. The cells of the trial
+then fill 52.3%, and any growth over the scan netlist from 2.3% to 10.1%
+stays within the specification's point.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Outline
+     - Size
+   * - partition
+     - 1,692.96 x 1,462.86 um (2,476,563 um2), core 1,683.36 x 1,447.74 um
+       (2,437,068 um2)
+   * - channel
+     - 35.04 um
+   * - die
+     - 7,127.04 x 1,583.82 um (11,287,948 um2, 11.29 mm2), 4.4999:1, core
+       7,126.08 x 1,576.26 um
+
+The partition's TopMetal1 stripes keep release 1.1's pitch and phase, VSS at
+x = 18.00 + 72.00k um and VDD at x = 54.00 + 72.00k um. The top's stripe
+between two copies runs 0.48 um west of the channel's middle.
+
+Partition floorplan
+-------------------
+
+The data flow of a partition runs from the input link on the north edge into
+the fill half of the ensemble buffer, from the process half through the read
+data registers into the sample pairs, through the two lanes' MACs and
+reconstruction into the autocorrelation, and out through the result port on
+the south edge. The SRAMs block Metal1 to Metal4, and only Metal5 crosses
+them.
+
+* The four SRAMs stay one column of two face-to-face pairs against the east
+  edge at the north end, with 24-row pin channels that open west. Each half
+  of the ensemble buffer is one pair, so the write data from the north edge
+  and the read data toward the logic leave through the west mouths, and no
+  Metal1 to Metal4 wiring has to cross a macro. A column across the middle
+  would cut the logic in two, and SRAMs along the north or south edge would
+  stand between the ports and the logic.
+* With two lanes, each read word feeds both lanes' sample multiplexers. The
+  sample pairs, both lanes and the reconstruction share the logic column
+  west of the macros (889 um wide, the full height), nearest the channel
+  mouths, and the autocorrelation, order selection and result register take
+  the 493 um under the SRAM column and the south end of the logic column,
+  toward the result pins. No region fences a lane. The placer is timing
+  driven, and fences moved repair buffers far from their loads at the top.
+* The pin edges keep release 1.1's order: input link at the west part of the
+  logic column's north edge, clock, reset and scan mode in the middle,
+  configuration and status east of them, results along the south edge from
+  60 um to the SRAM column, scan in at the south-west corner and out at the
+  south-east corner.
+* The placer's target density stays 0.40. The cells fill 0.34 of the core
+  outside the macros after scan, against 0.32 in release 1.1.
+
+Top floorplan and clock plan
+----------------------------
+
+At the die's centre (x = 3,563.52 um) partition 2's input pins would stand
+512 um east of the beamformer ports and partition 1's 1,216 um west of them.
+Release 1.1 had the same lean (480 and 1,177 um), and there the east half of
+the distribution crowded the north band over partition 2's pins, where the
+global route ended 746 tracks over (run 015). The trial showed the same lean
+at two MACs, 185 tracks over in the north band east of the ports (runs/021).
+
+The derivative therefore puts ``bf_*``, ``clk_core`` and ``rst_core_n`` midway
+between the input pins of partitions 1 and 2 (x = 3,211.20 um), and ``res_*``
+midway between their output pins (x = 3,681.60 um). The strip outline script
+reads both from the partition's abstract. The stage regions follow:
+
+* In each band the centre stages stand 360 um either side of the ports, and
+  between them the input register and line control (north) or the output
+  register and merge control (south) get a region of their own. Left to the
+  placer, these stayed near the die's centre, up to 1,200 um east of the
+  ports.
+* The near stages stand over the near partitions' pins, 864 um from the
+  ports, the pass stages midway to the far partitions, the far stages over
+  the far partitions' pins, and the merge's far stages midway between two
+  partitions' output pins.
+* No hop between stages is longer than 1.30 mm in the north band (a pass
+  stage to a far partition) and 0.87 mm in the south band.
+
+The clock follows release 1.1's plan (Hierarchy clock balance) from the
+moved ``clk_core`` port: two H-trees of buf_16 in the north band, repeaters
+at most 900 um apart, taps at most 450 um apart, and chains ahead of each tap
+and pin driver planned for each corner from the partition's insertion delay in
+its timing views. The routed two-MAC partition delays its registers by 1.36 to
+1.74 ns (mean 1.52 ns) at the slow corner and 0.61 to 0.74 ns (mean 0.66 ns)
+at the fast one (runs/022), so its own registers spread over 0.38 ns, against
+0.20 ns in release 1.1. The chains balance the mean, so the boundary skew
+rests on the port registers' spread, which the project's skew script measures
+on the routed block.
+
+The configuration broadcast and the status chain keep one stage for each
+partition along the north band, placed by the flow without regions, so their
+hops grow with the partition pitch, from 1,656 to 1,728 um. The top's setup
+slack at global route, +1.015 ns at the slow corner (runs/022), includes
+them.
+
+Static IR drop is measured by sign-off. The taller partition alone raises the
+drop of its TopMetal1 stripes by (1,462.86 / 1,398.60)^2 = 1.09 at the same
+pitch, and full-rate activity raises its current, against 0.074% measured in
+release 1.1 and a share of 1.2%.
+
+Judged before detailed routing
+------------------------------
+
+The floorplan is judged at placement and global route: placed setup at the
+slow corner with scan, clock gates, OCV and 0.25 ns of uncertainty within
+about 5% of the period (-0.42 ns), and global routes that end without
+overflow at both levels. Only then is the layout routed in full.
+
+
 Verification
 ============
 
