@@ -22,7 +22,7 @@ fill_ground = mkdir -p $(dir $(2)) && $(call fill_ground_run,$(1),$(2)) || { tai
 $(addprefix fill-bound-,$(LEVELS)): fill-bound-%:
 	$(call fill_ground,$(FILL_BOUND_ODB_$*),$(FILL_BOUND_DIR)/$*_ground.def)
 	grep 'fill ground:' $(FILL_BOUND_DIR)/$*_ground.def.log
-	-signoff run signoff/$*.toml -D layout_def=$(FILL_BOUND_DIR)/$*_ground.def --only parasitics,slack \
+	-signoff run $(call level_signoff,$*) -D layout_def=$(FILL_BOUND_DIR)/$*_ground.def --only parasitics,slack \
 	  -j $(FILL_BOUND_CORES) --out $(FILL_BOUND_DIR)/signoff/$*
 	test -s $(FILL_BOUND_DIR)/signoff/$*/report.json
 
