@@ -45,8 +45,8 @@ run  id                        level    stage reached              WNS (ns)  TNS
 020  020_release               rize_wf  GDS, release sign-off      +1.116    0         +0.072     746       0    322,181     25.3%        deeac040e64b
 021  021_derivative_trial      wf_beam  GDS, trial outline         +0.567    0         +0.100     5         0    1,273,699   51.3%        c63a1d525d8e
 021  021_derivative_trial      rize_wf  global route               +0.809    0         +0.085     0         n/a  n/a         n/a          n/a
-022  022_derivative_full_pass   wf_beam  GDS, sign-off, skew miss   +0.705    0         +0.089     10        0    1,275,129   52.3%        c63a1d525d8e
-022  022_derivative_full_pass   rize_wf  GDS, sign-off, skew miss   +1.015    0         +0.083     4         0    n/a         n/a          86c8364a9c63
+022  022_derivative_full_pass  wf_beam  GDS, sign-off, skew miss   +0.705    0         +0.089     10        0    1,275,129   52.3%        c63a1d525d8e
+022  022_derivative_full_pass  rize_wf  GDS, sign-off, skew miss   +1.015    0         +0.083     4         0    n/a         n/a          86c8364a9c63
 023  023_derivative_signoff    wf_beam  GDS, sign-off              +1.046    0         +0.030     10        0    1,275,129   52.3%        c63a1d525d8e
 023  023_derivative_signoff    rize_wf  GDS, sign-off, skew miss   +1.268    0         +0.072     6         0    321,621     n/a          86c8364a9c63
 ===  ========================  =======  =========================  ========  ========  =========  ========  ===  ==========  ===========  ============
