@@ -27,7 +27,7 @@ four-state reset                       netlist passes              RTL and netli
 cell list                              pass                        pass
 boundary skew (0.2 slow, 0.1 fast)                                 0.249 slow (miss), 0.094 fast
 density deck                           TM2.c alone                 TM2.c alone
-kit's extra rules                      0 markers (88.2 min)        not finished at landing
+kit's extra rules                      0 markers (88.2 min)        0 markers (132.7 min)
 =====================================  ==========================  ==========================
 
 Boundary skew
@@ -84,6 +84,5 @@ Not run
   release's sign-off configurations, which gave a partition slack from the wrong
   configuration and a SPEF syntax error at the top. The make file was fixed afterwards and the
   bound was not run again.
-* The kit's extra rules on the top had not finished when the work landed.
 * The partition's global route ends 10 tracks over and the top's 6 (run 022), cleared by
   detailed routing with no violation.

@@ -130,7 +130,7 @@ centre.
 | Boundary register skew | 0.2 ns slow, 0.1 ns fast | **0.249 ns slow (4 pins over)**, 0.094 ns fast | | 023, project script |
 | Scan shift, reset, cell list | pass | 4 chains, pass, pass | 5 chains, pass, pass | 023, project scripts |
 | Kit's density rules | TM2.c alone | TM2.c alone | TM2.c alone | 023 |
-| Kit's extra DRC rules | no marker | 0 markers | not finished | 023 |
+| Kit's extra DRC rules | no marker | 0 markers | 0 markers | 023 |
 | Fill bound | every slack positive | not run | not run | 023 |
 | Global route before detailed routing | no overflow | 10 tracks | 6 tracks (release 1.1: 746) | 022 |
 | Placed cells | | 43,681 | 16,059 | 023 |
@@ -143,8 +143,7 @@ Open in the derivative:
   next belongs in the partition's clock tree.
 - Global routes end 10 tracks over in the partition's sample-pair multiplexers and 6 in the top's
   register block, one track over an edge, which detailed routing clears.
-- The fill bound was not run on the derivative, and the kit's extra rules had not finished on
-  its top when the work landed.
+- The fill bound was not run on the derivative.
 
 Release 1.1 rebuilds unchanged: a fresh clone of the derivative's work laid out both 1.1 levels to
 GDS equal to run 020's apart from dates (run 023).
