@@ -139,6 +139,18 @@ wf_beam-place-report: wf_beam-place
 	  > $(WF_BEAM_LAYOUT)/3_3_picture.log 2>&1
 	test -s $(WF_BEAM_LAYOUT)/3_3_place_gp.png
 
+# Signal pins by tile of the global-route database, for a hotspot of its
+# congestion report. PIN_DENSITY_WINDOW (x0 y0 x1 y1 in um) also lists the
+# masters inside it.
+PIN_DENSITY_TILE ?= 28.8
+PIN_DENSITY_COUNT ?= 8
+PIN_DENSITY_WINDOW ?=
+
+.PHONY: wf_beam-pin-density
+wf_beam-pin-density:
+	ODB=$(WF_BEAM_RESULTS)/5_1_grt.odb TILE=$(PIN_DENSITY_TILE) COUNT=$(PIN_DENSITY_COUNT) \
+	  WINDOW="$(PIN_DENSITY_WINDOW)" $(ROUTER_EXE) -threads $(ORFS_THREADS) -exit $(CURDIR)/flow/common/pin_density.tcl
+
 # The floorplan check reads the legalized placement
 wf_beam-check: wf_beam-place
 	LAYOUT_ODB=$(WF_BEAM_RESULTS)/3_place.odb LAYOUT_DEF=$(WF_BEAM_RESULTS)/3_place.def \
