@@ -51,5 +51,8 @@ run  id                        level    stage reached              WNS (ns)  TNS
 023  023_derivative_signoff    rize_wf  GDS, sign-off, skew miss   +1.268    0         +0.072     6         0    321,621     n/a          86c8364a9c63
 024  024_derivative_balanced   wf_beam  GDS, sign-off              +1.102    0         +0.098     12        0    1,276,325   52.4%        c63a1d525d8e
 024  024_derivative_balanced   rize_wf  GDS, sign-off              +0.859    0         +0.087     0         0    321,240     n/a          0643af114b3e
+025  025_derivative_grt        wf_beam  route, attempt 1, flow     +0.967    0         +0.087     1         0    1,273,848   52.3%        c63a1d525d8e
+025  025_derivative_grt        wf_beam  route, attempt 2, flow     +0.797    0         +0.092     1         0    1,273,641   52.3%        c63a1d525d8e
+025  025_derivative_grt        wf_beam  global route, attempt 3    n/a       n/a       n/a        1         n/a  n/a         n/a          c63a1d525d8e
 ===  ========================  =======  =========================  ========  ========  =========  ========  ===  ==========  ===========  ============
 
