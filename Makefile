@@ -243,7 +243,8 @@ SIGNOFF_FLAGS ?=
 
 # RUN COMPARISON
 # The figures of the last sign-off run of each level against an earlier run's
-# reports (COMPARE_BEFORE holds LEVEL.json of each level) and the record.
+# reports (COMPARE_BEFORE holds LEVEL.json of each level) and the record, which
+# keeps the derivative's levels under their own names.
 COMPARE_BEFORE ?=
 COMPARE_TEST := $(BUILD)/compare_runs_test
 comma := ,
@@ -252,7 +253,7 @@ comma := ,
 compare-runs:
 	$(if $(COMPARE_BEFORE),,$(error give COMPARE_BEFORE, a folder with the earlier runs' wf_beam.json and rize_wf.json))
 	$(PYTHON) scripts/compare_runs.py --record runs/signoff.csv --out $(BUILD)/compare_runs.txt \
-	  $(foreach level,$(LEVELS),--level $(level)=$(BUILD)/signoff/$(level)/report.json,$(COMPARE_BEFORE)/$(level).json)
+	  $(foreach level,$(LEVELS),--level $(level)$(LEVEL_SUFFIX)=$(BUILD)/signoff/$(level)/report.json,$(COMPARE_BEFORE)/$(level).json)
 
 # A slack moved by 6 ps must be a finding.
 compare-runs-test:
