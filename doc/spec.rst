@@ -1335,5 +1335,5 @@ Beyond the sign-off command, project scripts cover a scan shift simulation
 through every chain (``make scan-shift``), a four-state simulation in which no
 control output is unknown after reset (``make reset-check``), the cell-list
 check, the floorplan check and flat timing across the hierarchy
-(``make flat-timing``). The flat timing script is built but has not yet run on
-a routed design. Run results are recorded in runs/.
+(``make flat-timing``), which reads the parasitics that sign-off extracted at
+both levels. Run results are recorded in the run table.
