@@ -311,7 +311,7 @@ HANDOFF_CELL_LEFS_wf_beam = $(HANDOFF_PLATFORM)/lef/sg13g2_stdcell.lef $(HANDOFF
 HANDOFF_CELL_LEFS_rize_wf = $(HANDOFF_PLATFORM)/lef/sg13g2_stdcell.lef $(HANDOFF)/wf_beam/wf_beam.lef
 
 .PHONY: handoff handoff-files handoff-readback handoff-timing handoff-views handoff-gds handoff-cells handoff-chains \
-  handoff-manifest handoff-doc handoff-test
+  handoff-manifest handoff-doc handoff-test handoff-test-tables
 
 # Each part runs even when an earlier one failed, so that the manifest records
 # the read-back, and the target fails at the end if any part did.
@@ -400,6 +400,7 @@ HANDOFF_RESULTS = $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MOD
 HANDOFF_RUN ?=
 HANDOFF_REPORTS = $(foreach level,$(HANDOFF_LEVELS),--report $(level)=$(call handoff_signoff,$(level))/report.json)
 HANDOFF_RUN_NAME = $(if $(HANDOFF_RUN),--run $(HANDOFF_RUN))
+HANDOFF_VARIANT = $(if $(VARIANT),--variant $(VARIANT))
 
 handoff-timing:
 	@mkdir -p $(HANDOFF_READBACK)
@@ -463,13 +464,25 @@ handoff-chains:
 
 # MANIFEST AND INTEGRATION TABLES
 handoff-manifest:
-	$(PYTHON) scripts/handoff/manifest.py --handoff $(HANDOFF) $(HANDOFF_REPORTS) $(HANDOFF_RUN_NAME) \
+	$(PYTHON) scripts/handoff/manifest.py --handoff $(HANDOFF) $(HANDOFF_REPORTS) $(HANDOFF_RUN_NAME) $(HANDOFF_VARIANT) \
 	  --out $(HANDOFF)/MANIFEST.tsv
 
+# A derivative's tables go to a folder of their own, so that release 1.1's
+# stay as released. They add the slack through the ports and the kit's
+# density deck, which runs outside sign-off on the same GDS:
+# make VARIANT=fr EXTRA_DRC_DECKS=density extra-drc
+HANDOFF_DOC := doc/generated$(if $(VARIANT),/$(VARIANT))
+HANDOFF_DENSITY = $(foreach level,$(HANDOFF_LEVELS),--density $(level)=$(EXTRA_DRC_DIR)/$(level))
+HANDOFF_DOC_MORE = $(if $(VARIANT),--boundary $(HANDOFF_DENSITY))
+
 handoff-doc:
+	$(if $(VARIANT),@for level in $(HANDOFF_LEVELS); do \
+	  test -s $(EXTRA_DRC_DIR)/$$level/density.densities.tsv || \
+	    echo "handoff-doc: no density deck report of $$level in $(EXTRA_DRC_DIR); run make VARIANT=$(VARIANT) EXTRA_DRC_DECKS=density extra-drc-$$level"; \
+	done)
 	$(PYTHON) scripts/handoff/integration_tables.py --handoff $(HANDOFF) $(HANDOFF_REPORTS) $(HANDOFF_RUN_NAME) \
-	  --def $(HANDOFF_FINAL_rize_wf)/rize_wf.def \
-	  --cells $(BUILD)/cells/excluded.txt --out doc/generated
+	  $(HANDOFF_VARIANT) $(HANDOFF_DOC_MORE) --def $(HANDOFF_FINAL_rize_wf)/rize_wf.def \
+	  --cells $(BUILD)/cells/excluded.txt --out $(HANDOFF_DOC)
 
 # BAD INPUTS
 # Each read-back must fail on a bad input: parasitics of the wrong corner, a
@@ -501,10 +514,41 @@ handoff-test:
 	@$(call expect_miss,$(PYTHON) scripts/handoff/scan_chains.py --top rize_wf --chains 5 \
 	  --partition-chains $(HANDOFF_READBACK)/chains_wf_beam.tsv --out $(HANDOFF_TEST)/chains.tsv \
 	  $(BUILD)/rize_wf/synth/rize_wf.v,1,chains of the unstitched netlist)
-	@$(call expect_miss,$(PYTHON) scripts/handoff/manifest.py --handoff $(HANDOFF) \
+	@$(call expect_miss,$(PYTHON) scripts/handoff/manifest.py --handoff $(HANDOFF) $(HANDOFF_VARIANT) \
 	  --report wf_beam=$(call handoff_signoff,rize_wf)/report.json --report rize_wf=$(call handoff_signoff,rize_wf)/report.json \
 	  --out $(HANDOFF_TEST)/MANIFEST.tsv,1,manifest against the wrong level's sign-off run)
-	@$(call expect_miss,$(PYTHON) scripts/handoff/manifest.py --handoff $(HANDOFF) $(HANDOFF_REPORTS) --run 012 \
+	@$(call expect_miss,$(PYTHON) scripts/handoff/manifest.py --handoff $(HANDOFF) $(HANDOFF_REPORTS) --run 012 $(HANDOFF_VARIANT) \
 	  --out $(HANDOFF_TEST)/MANIFEST.tsv,1,manifest naming a listed run that the figures do not match)
+	$(if $(VARIANT),@$(MAKE) --no-print-directory handoff-test-tables)
+
+# A derivative's own tables must fail on a density report that is missing or
+# of another GDS, and on port slacks of another level. Its sign-off reports
+# must not pass for release 1.1's. The bad density reports are written here,
+# with the sum of the partition's GDS in the top's.
+HANDOFF_TEST_DOC = $(PYTHON) scripts/handoff/integration_tables.py $(HANDOFF_REPORTS) $(HANDOFF_VARIANT) \
+  --def $(HANDOFF_FINAL_rize_wf)/rize_wf.def --cells $(BUILD)/cells/excluded.txt --out $(HANDOFF_TEST)/doc
+HANDOFF_TEST_SWAPPED := $(HANDOFF_TEST)/swapped
+
+handoff-test-tables:
+	$(if $(VARIANT),,$(error handoff-test-tables tests a derivative's tables: give VARIANT))
+	@mkdir -p $(HANDOFF_TEST)
+	@$(call expect_miss,$(HANDOFF_TEST_DOC) --handoff $(HANDOFF) \
+	  $(foreach level,$(HANDOFF_LEVELS),--density $(level)=$(HANDOFF_TEST)/no_such),1,no density report)
+	@for level in $(HANDOFF_LEVELS); do \
+	  mkdir -p $(HANDOFF_TEST)/density/$$level && \
+	  printf 'rule\tmarkers\tcells\tdescription\ntotal\t0\t\t1 rule categories, GDS sha256 %s\n' \
+	    "$$(sha256sum $(HANDOFF)/wf_beam/wf_beam.gds | cut -c1-64)" > $(HANDOFF_TEST)/density/$$level/density.tsv && \
+	  printf 'layer\tdensity_pct\tlimits\nMetal1\t40.00\tMin = 35.00%%, Max = 60.00%%\n' \
+	    > $(HANDOFF_TEST)/density/$$level/density.densities.tsv; \
+	done
+	@$(call expect_miss,$(HANDOFF_TEST_DOC) --handoff $(HANDOFF) \
+	  $(foreach level,$(HANDOFF_LEVELS),--density $(level)=$(HANDOFF_TEST)/density/$(level)),1,a density report of the partition's GDS given as the top's)
+	@rm -rf $(HANDOFF_TEST_SWAPPED) && mkdir -p $(HANDOFF_TEST_SWAPPED) && \
+	  ln -s $(abspath $(HANDOFF))/wf_beam $(abspath $(HANDOFF))/rize_wf $(abspath $(HANDOFF_READBACK)) $(HANDOFF_TEST_SWAPPED)/ && \
+	  cp -r $(HANDOFF_RESOLVE) $(HANDOFF_TEST_SWAPPED)/resolve && \
+	  cp $(HANDOFF_RESOLVE)/ports_wf_beam_shift_fast_1p32V_m40C.tsv $(HANDOFF_TEST_SWAPPED)/resolve/ports_rize_wf_shift_fast_1p32V_m40C.tsv
+	@$(call expect_miss,$(HANDOFF_TEST_DOC) --handoff $(HANDOFF_TEST_SWAPPED) --boundary,1,port slacks of the partition given as the top's)
+	@$(call expect_miss,$(PYTHON) scripts/handoff/manifest.py --handoff $(HANDOFF) $(HANDOFF_REPORTS) \
+	  --out $(HANDOFF_TEST)/MANIFEST.tsv,1,sign-off reports of VARIANT=$(VARIANT) read as release 1.1's)
 
 FORCE:

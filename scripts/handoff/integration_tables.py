@@ -9,7 +9,9 @@ import textwrap
 from collections import Counter, defaultdict
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from signoff_run import RunError, changed_inputs, item_value, label, load  # noqa: E402
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), '..'))
+from check_cell_list import NetlistError, net_name, read_netlist  # noqa: E402
+from signoff_run import RunError, changed_inputs, item_value, label, load, sha256  # noqa: E402
 
 TOP = 'rize_wf'
 PARTITION = 'wf_beam'
@@ -330,10 +332,11 @@ def read_rows(path):
 def run_file(handoff, reports, out):
     top = reports[TOP]
     run = label(TOP, top)
+    build = top['build']
     moved = sorted(set(changed_inputs(top)) | set(changed_inputs(reports[PARTITION])))
-    text = header('the sign-off reports in build/signoff and the read-back in build/handoff/readback')
-    summary = (f'The hand-off is of {run}. Sign-off gave {PARTITION} {reports[PARTITION]["verdict"]} and '
-               f'{TOP} {top["verdict"]}.')
+    text = header(f'the sign-off reports in {build}/signoff and the read-back in {build}/handoff/readback')
+    summary = (f'The hand-off is of {run}. Sign-off gave {reports[PARTITION]["name"]} {reports[PARTITION]["verdict"]} '
+               f'and {top["name"]} {top["verdict"]}.')
     if moved:
         summary += (f' The run\'s inputs differ from this checkout in {", ".join(moved)}, so its figures '
                     'are of an earlier design and will change with the next run.')
@@ -430,6 +433,173 @@ def scan_file(handoff, reports, out):
     write(out, f'scan_{TOP}.rst', text)
 
 
+# BOUNDARY
+# The slack through the ports is the timer's on the hand-off views under the
+# project's constraints, which the delivered ones give again within 5 ps. The
+# timer also gives a slack for a port that is held constant (0) or connected
+# to nothing (a number without a path), so those are left out and named.
+def read_port_slacks(path):
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    if not lines or lines[0] != 'port\tsetup_ns\thold_ns':
+        raise TableError(f'{path} has no port table')
+    slacks = {}
+    for line in lines[1:]:
+        port, setup, hold = line.split('\t')
+        slacks[port] = (setup, hold)
+    return slacks
+
+
+def worst_through(slacks, ports, column):
+    timed = []
+    for port in ports:
+        value = slacks.get(port, ('', ''))[column]
+        try:
+            number_ns = float(value)
+        except ValueError:
+            continue
+        if abs(number_ns) != float('inf'):
+            timed.append((number_ns, port))
+    if not timed:
+        return 'not timed'
+    value, port = min(timed)
+    return f'{value:+.3f} (``{port}``)'
+
+
+def connected_nets(path):
+    module = read_netlist(path).get(TOP)
+    if module is None:
+        raise TableError(f'{path}: no module {TOP}')
+    nets = set(module.aliases) | set(module.aliases.values())
+    for _, _, pins in module.instances:
+        for connection in pins.values():
+            connection = connection.strip()
+            parts = connection[1:-1].split(',') if connection.startswith('{') else [connection]
+            nets.update(net_name(part) for part in parts)
+    return nets
+
+
+def boundary_file(handoff, reports, out):
+    run = label(TOP, reports[TOP])
+    _, pins, _ = read_lef(os.path.join(handoff, TOP, f'{TOP}.lef'))
+    signals = {name: pin['direction'] for name, pin in pins.items() if pin['use'] not in ('POWER', 'GROUND')}
+    try:
+        nets = connected_nets(os.path.join(handoff, TOP, f'{TOP}.v'))
+    except NetlistError as error:
+        raise TableError(str(error))
+    unconnected = sorted(name for name in signals if name not in nets)
+    rows = []
+    held = {}
+    for mode in MODES:
+        for corner in CORNERS:
+            slacks = read_port_slacks(os.path.join(handoff, 'resolve', f'ports_{TOP}_{mode}_{corner}.tsv'))
+            unknown = sorted(set(slacks) - set(signals))
+            if unknown:
+                raise TableError(f'ports_{TOP}_{mode}_{corner}.tsv names ports that the abstract lacks: '
+                                 f'{" ".join(unknown[:5])}')
+            budgets = read_sdc(os.path.join(handoff, 'readback', f'{TOP}_{mode}_{corner}.sdc'), read_references(
+                os.path.join(handoff, 'resolve', f'references_{TOP}_{mode}_{corner}.tsv')))
+            constant = sorted(port for port in slacks if port in budgets and port not in ('drivers', 'loads')
+                              and any(note.startswith('held at') for note in budgets[port]['notes']))
+            held[mode] = constant
+            timed = [port for port in slacks if port not in constant and port not in unconnected]
+            row = [mode, corner]
+            for direction in ('input', 'output'):
+                ports = sorted(port for port in timed if signals[port] == direction)
+                row += [worst_through(slacks, ports, 0), worst_through(slacks, ports, 1)]
+            rows.append(row)
+    left_out = [f'held constant in {mode} mode: {", ".join(f"``{port}``" for port in ports)}'
+                for mode, ports in held.items() if ports]
+    if unconnected:
+        left_out.append(f'connected to nothing in the netlist: {", ".join(f"``{port}``" for port in unconnected)}')
+    text = header(f'the slack through the ports of the top at every mode and corner, as the timer found it on\n'
+                  f'   the hand-off netlist and parasitics of {run}')
+    text += paragraph(f'Worst slack in ns through the top\'s signal ports with the budgets of the pin table, '
+                      f'{run}, with the port that sets it. The clock ports are left out'
+                      + (', and so are the ports ' + ', and the ports '.join(left_out) if left_out else '') + '.')
+    text += list_table(['Mode', 'Corner', 'Inputs, setup', 'Inputs, hold', 'Outputs, setup', 'Outputs, hold'],
+                       rows, [8, 16, 19, 19, 19, 19])
+    write(out, f'boundary_{TOP}.rst', text)
+
+
+# DENSITY
+# The kit's density deck runs outside sign-off. Its report carries the sum of
+# the GDS it read, which must be the hand-off's.
+def read_density(folder, level, gds):
+    table = os.path.join(folder, 'density.tsv')
+    densities = os.path.join(folder, 'density.densities.tsv')
+    for path in (table, densities):
+        if not os.path.isfile(path):
+            raise TableError(f'no density deck report {path}; the density deck has not run on {level}')
+    with open(table) as handle:
+        lines = handle.read().splitlines()
+    if not lines or lines[0] != 'rule\tmarkers\tcells\tdescription':
+        raise TableError(f'{table} has no marker table')
+    rows = [dict(zip(('rule', 'markers', 'cells', 'description'), line.split('\t', 3))) for line in lines[1:]]
+    if not rows or rows[-1]['rule'] != 'total':
+        raise TableError(f'{table} has no total')
+    digest = re.search(r'GDS sha256 ([0-9a-f]{64})', rows[-1].get('description', ''))
+    if not digest:
+        raise TableError(f'{table} names no GDS sum')
+    if digest.group(1) != sha256(gds):
+        raise TableError(f'{table} is of a GDS with sha256 {digest.group(1)[:12]}, not of the hand-off\'s {gds}')
+    markers = {row['rule']: int(row['markers']) for row in rows[:-1]}
+    layers = {}
+    for row in read_rows(densities):
+        limits = {}
+        for bound in ('Min', 'Max'):
+            match = re.search(rf'{bound} = ([\d.]+)%', row['limits'])
+            if match:
+                limits[bound] = float(match.group(1))
+        layers[row['layer']] = (float(row['density_pct']), limits)
+    if not layers:
+        raise TableError(f'{densities} gives no layer')
+    return layers, markers
+
+
+def densities(handoff, folders):
+    missing = [level for level in (PARTITION, TOP) if level not in folders]
+    if missing:
+        raise TableError(f'no density deck folder given for {" ".join(missing)}')
+    return {level: read_density(folders[level], level, os.path.join(handoff, level, f'{level}.gds'))
+            for level in (PARTITION, TOP)}
+
+
+def density_file(handoff, reports, found, out):
+    run = label(TOP, reports[TOP])
+    size, _, _ = read_lef(os.path.join(handoff, TOP, f'{TOP}.lef'))
+    area = size[0] * size[1]
+    rows = []
+    for layer, (top, limits) in found[TOP][0].items():
+        if layer not in found[PARTITION][0]:
+            raise TableError(f'the density deck gives {layer} at the top and not in the partition')
+        partition = found[PARTITION][0][layer][0]
+        bounds = ', '.join(f'{bound.lower()} {value:g}' for bound, value in limits.items()) or 'none'
+        if 'Min' in limits and top < limits['Min']:
+            short = limits['Min'] - top
+            needed = f'{short:.2f} points, {number(short / 100 * area, 0)} um2'
+        elif 'Max' in limits and top > limits['Max']:
+            needed = f'over its maximum by {top - limits["Max"]:.2f} points'
+        else:
+            needed = 'nothing'
+        rows.append([layer, f'{partition:.2f}', f'{top:.2f}', bounds, needed])
+    marker_rows = []
+    for rule in sorted(set(found[PARTITION][1]) | set(found[TOP][1])):
+        marker_rows.append([rule, str(found[PARTITION][1].get(rule, 0)), str(found[TOP][1].get(rule, 0))])
+    text = header(f'the kit\'s density deck on the hand-off GDS of both levels, {run}')
+    text += paragraph(f'Global density of each layer as the kit\'s density deck measured it on the GDS of {run}, '
+                      f'with the metal fill of both levels, and what the chip must add over the block\'s '
+                      f'{number(area / 1e6, 2)} mm2 to reach the global minimum.')
+    text += list_table(['Layer', 'Partition (%)', 'Block (%)', 'Limits (%)', 'Chip must add'], rows,
+                       [14, 14, 14, 22, 36])
+    if marker_rows:
+        text += paragraph(f'Markers of the density deck by rule, {run}.')
+        text += list_table(['Rule', 'Partition', 'Block'], marker_rows, [40, 30, 30])
+    else:
+        text += paragraph(f'The density deck found no marker at either level, {run}.')
+    write(out, f'density_{TOP}.rst', text)
+
+
 # CELL LIST
 def cells_file(path, out):
     approved = os.path.join(os.path.dirname(path), 'approved.txt')
@@ -464,14 +634,20 @@ def main():
     parser.add_argument('--run', help='number of the sign-off run, for a release whose run table has no row yet')
     parser.add_argument('--def', dest='final_def', required=True, help='final DEF of the top')
     parser.add_argument('--cells', required=True, help='excluded cells of the cell list')
+    parser.add_argument('--variant', help='derivative built in build/VARIANT, whose sign-off levels end in _VARIANT')
+    parser.add_argument('--density', action='append', default=[],
+                        help='LEVEL=folder of the density deck run on the hand-off GDS of the level')
+    parser.add_argument('--boundary', action='store_true', help='also write the slack through the ports')
     parser.add_argument('--out', required=True)
     options = parser.parse_args()
     try:
         reports = {}
         for item in options.report:
             level, _, path = item.partition('=')
-            reports[level] = load(level, path)
+            reports[level] = load(level, path, options.variant)
             reports[level]['named_run'] = options.run
+        found = densities(options.handoff, dict(item.partition('=')[::2] for item in options.density)) \
+            if options.density else None
         run_file(options.handoff, reports, options.out)
         pins_file(options.handoff, reports, options.out)
         floorplan_file(options.handoff, reports, options.final_def, options.out)
@@ -479,6 +655,10 @@ def main():
         power_file(reports, options.out)
         scan_file(options.handoff, reports, options.out)
         cells_file(options.cells, options.out)
+        if options.boundary:
+            boundary_file(options.handoff, reports, options.out)
+        if found:
+            density_file(options.handoff, reports, found, options.out)
     except (OSError, KeyError, ValueError, RunError, TableError) as error:
         print(f'integration tables: {error}')
         return 1

@@ -6,7 +6,7 @@ import subprocess
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from signoff_run import RunError, changed_inputs, label, load, sha256, verdict  # noqa: E402
+from signoff_run import RunError, build_folder, changed_inputs, label, load, sha256, verdict  # noqa: E402
 
 CORNERS = ('slow_1p08V_125C', 'typ_1p20V_25C', 'fast_1p32V_m40C')
 MODES = ('func', 'shift')
@@ -16,9 +16,9 @@ MODES = ('func', 'shift')
 # Each delivered file, its kind, where it was copied or written from, and the
 # sign-off input whose recorded sum it must carry (None where sign-off did not
 # read it). The partition's views are inputs of the top's run.
-def sources(level, run_folder):
-    final = f'build/{level}/final'
-    views = f'build/{level}/views'
+def sources(level, run_folder, build='build'):
+    final = f'{build}/{level}/final'
+    views = f'{build}/{level}/views'
     rows = [
         (f'{level}.gds', 'GDS', f'{final}/{level}.gds', level),
         (f'{level}.lef', 'abstract', f'{views}/{level}.lef', 'rize_wf' if level == 'wf_beam' else None),
@@ -82,6 +82,7 @@ def main():
     parser.add_argument('--handoff', required=True)
     parser.add_argument('--report', action='append', required=True, help='LEVEL=report.json of its sign-off run')
     parser.add_argument('--run', help='number of the sign-off run, for a release whose run table has no row yet')
+    parser.add_argument('--variant', help='derivative built in build/VARIANT, whose sign-off levels end in _VARIANT')
     parser.add_argument('--out', required=True)
     options = parser.parse_args()
 
@@ -92,7 +93,7 @@ def main():
         reports = {}
         for item in options.report:
             level, _, path = item.partition('=')
-            reports[level] = load(level, path)
+            reports[level] = load(level, path, options.variant)
             reports[level]['named_run'] = options.run
 
         commit = git('rev-parse', 'HEAD')
@@ -102,11 +103,12 @@ def main():
                       + (f'tree dirty: {len(changed)} paths changed or new' if changed else 'tree clean'))
 
         for level, report in reports.items():
-            header.append(f'{level}\t{label(level, report)}, {report["folder"]}, {verdict(report)}')
+            named = f' of {report["name"]}' if report['name'] != level else ''
+            header.append(f'{level}\t{label(level, report)}{named}, {report["folder"]}, {verdict(report)}')
             moved = changed_inputs(report)
             header.append(f'{level}\tsign-off inputs changed in the checkout since the run: '
                           + (' '.join(moved) if moved else 'none'))
-            for name, kind, source, owner in sources(level, report['folder']):
+            for name, kind, source, owner in sources(level, report['folder'], build_folder(options.variant)):
                 path = os.path.join(options.handoff, level, name)
                 if not os.path.isfile(path):
                     faults.append(f'{level}/{name}: missing from the hand-off')

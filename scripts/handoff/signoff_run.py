@@ -18,15 +18,26 @@ def sha256(path):
     return digest.hexdigest()
 
 
-def load(level, path):
+# A derivative keeps the module names and builds in build/VARIANT, and its
+# sign-off levels carry the suffix _VARIANT.
+def build_folder(variant=None):
+    return f'build/{variant}' if variant else 'build'
+
+
+def signoff_name(level, variant=None):
+    return f'{level}_{variant}' if variant else level
+
+
+def load(level, path, variant=None):
     try:
         with open(path) as handle:
             report = json.load(handle)
     except (OSError, ValueError) as error:
         raise RunError(f'{level}: sign-off report {path} not read ({error})')
-    if report.get('name') != level:
-        raise RunError(f'{path} is the sign-off run of {report.get("name")}, not of {level}')
+    if report.get('name') != signoff_name(level, variant):
+        raise RunError(f'{path} is the sign-off run of {report.get("name")}, not of {signoff_name(level, variant)}')
     report['folder'] = os.path.dirname(path)
+    report['build'] = build_folder(variant)
     return report
 
 
@@ -44,9 +55,11 @@ def verdict(report):
 # A row of the run table matches on its level, a sign-off stage, the first 12
 # digits of the synthesized netlist's sum and the setup and hold slack as the
 # table rounds them. The latest match is taken, since a partition signed off
-# again on the same netlist repeats its row.
+# again on the same netlist repeats its row. A derivative's rows name the
+# module, not the sign-off level.
 def run_name(level, report):
-    netlist = report.get('inputs', {}).get(f'build/{level}/synth/{level}.v', '')[:12]
+    build = report.get('build', 'build')
+    netlist = report.get('inputs', {}).get(f'{build}/{level}/synth/{level}.v', '')[:12]
     figures = report.get('figures', {})
     if not netlist or 'setup_slack_ns' not in figures or 'hold_slack_ns' not in figures:
         return None
