@@ -13,7 +13,8 @@ projection MAC per partition: run 020, release 1.1 at commit bcfceee, with
 decap cells in the rows and the project's metal fill. The tables and the
 paragraphs that introduce them are written by
 ``make handoff`` from the hand-off files and the sign-off reports, and each
-names the run it comes from.
+names the run it comes from. The full-rate derivative, release 2.0, is
+integrated as set out in its own section at the end, with tables of its own.
 
 .. include:: generated/run_rize_wf.rst
 
@@ -314,5 +315,132 @@ Each item names the run in which it was last measured.
 * After a core reset or a dropped line the result link realigns on
   ``res_first`` but carries no line number, since the input link carries
   none (Rize-WF interface, Line identity).
-* The release run of the sign-off command has not been made, since the
-  locked limits give no goal for the die area of either level.
+
+
+Full-rate derivative (release 2.0)
+==================================
+
+Release 2.0 builds the frozen RTL of release 1.1 with two projection MACs a
+partition, so that the block takes one sample a cycle from the beamformer in
+steady state instead of half a sample (Rize-WF specification, Full-rate
+derivative). It is the same hard block, ``rize_wf`` with four copies of
+``wf_beam``, placed in R0. Its ports, their protocols and budgets, the clocks
+and modes, the resets, the scan scheme, the supply nets, the routing layers
+and the cell list are those of release 1.1, and the sections above hold for it
+except where this section says otherwise. Its sign-off levels are named
+``wf_beam_fr`` and ``rize_wf_fr``, while the modules and files keep the names
+``wf_beam`` and ``rize_wf``.
+
+``make VARIANT=fr handoff HANDOFF_RUN=NNN`` gathers the same views of both
+levels from the derivative's sign-off runs, reads each back as for release 1.1
+and writes the manifest, all in ``build/fr/handoff``. It then writes the
+tables below, which are kept apart from release 1.1's, and each names the run
+it comes from.
+
+.. include:: generated/fr/run_rize_wf.rst
+
+What changes for the chip
+-------------------------
+
+* The outline grows from 6,838.08 x 1,519.56 um to 7,127.04 x 1,583.82 um
+  (11.29 mm2), and each partition from 1,620.00 x 1,398.60 um to
+  1,692.96 x 1,462.86 um with channels of 35.04 um. The strip that holds the
+  block must grow to match.
+* The beamformer ports, ``clk_core`` and ``rst_core_n`` no longer stand at
+  the centre of the north edge, as the Rize-WF interface describes for
+  release 1.1. They are placed as one group about x = 3,211.20 um, midway
+  between the input pins of partitions 1 and 2, which is 352 um west of the
+  die's centre. The result ports stand about x = 3,681.60 um on the south
+  edge, midway between the output pins of partitions 1 and 2 and 118 um east
+  of the centre. The beamformer and the velocity estimator must route their
+  links to these positions (pin table below).
+* In steady state the block accepts one sample a cycle (0.9999 in the
+  workload test), where release 1.1 accepted half a sample, so the beamformer
+  can send lines back to back. ``bf_ready`` still falls when results back up.
+* The partition's clock tree and the top's tree that balances it are new, so
+  the insertion delay of the block at each corner differs from release 1.1's
+  (clock table below). The chip's tree builder must take it from the
+  derivative's own Liberty views.
+* The supply stripes keep release 1.1's pitch of 72.00 um and their phase
+  within each partition, but they move with the outline (supply table under
+  Pins). TopMetal2 is still left to chip power, and the chip's fill must bring
+  it to the kit's minimum (Density below).
+* The AHB-Lite pins, ``clk_fabric``, ``rst_fabric_n`` and the scan pins stay
+  on the west edge, and no signal pin stands on the east edge.
+
+Pins
+----
+
+The budgets are those of release 1.1. Note that the pin positions below are
+the derivative's, and differ from those of the release 1.1 table.
+
+.. include:: generated/fr/pins_rize_wf.rst
+
+Clocks and boundary timing
+--------------------------
+
+The block's insertion delay, measured as for release 1.1, and the slack that
+the block leaves at its ports at each mode and corner follow. A port slack is
+the block's margin where the chip takes exactly the budget of the pin table
+outside it.
+
+.. include:: generated/fr/clocks_rize_wf.rst
+
+.. include:: generated/fr/boundary_rize_wf.rst
+
+Power
+-----
+
+The grid follows release 1.1's plan, and the static drop budget of 2% per rail
+is shared as before. Sign-off again takes every TopMetal1 pin shape as an
+ideal source, so the figures hold only where the chip feeds every one of
+them.
+
+.. include:: generated/fr/power_rize_wf.rst
+
+Floorplan and keep-outs
+-----------------------
+
+As in release 1.1, the abstract closes every layer up to TopMetal1 over the
+whole outline, chip signals do not cross the block, and the only chip wiring
+over it is power on TopMetal2. The channels belong to the block and take no
+chip cells or wires.
+
+.. include:: generated/fr/floorplan_rize_wf.rst
+
+Density and chip fill
+---------------------
+
+The kit's density rules are checked outside sign-off, with the kit's density
+deck on the GDS of each level (``make VARIANT=fr EXTRA_DRC_DECKS=density
+extra-drc``). The tables are written only from a deck run whose report
+carries the sum of the delivered GDS. The block adds no TopMetal2, which the
+specification reserves for chip power, so the chip's grid and fill must bring
+TopMetal2 over the block's area to the kit's global minimum. Every other layer
+must reach its minimum from the block's own shapes and fill.
+
+.. include:: generated/fr/density_rize_wf.rst
+
+Scan and cell list
+------------------
+
+The chains follow release 1.1's order: four chains on clk_core through the
+four partitions and the top's core flops, and one chain of fabric flops.
+Each partition chain is longer by the second MAC's flops.
+
+.. include:: generated/fr/scan_rize_wf.rst
+
+.. include:: generated/fr/cell_list.rst
+
+Open items of the derivative
+----------------------------
+
+* The partition's global route ends one track over capacity on each of 7
+  gcell edges, at the sample-pair multiplexers (run 025). Detailed routing
+  clears it and sign-off's DRC is clean, so it does not reach the chip. The
+  top's global route ends without overflow.
+* TopMetal2 is left to the chip, as for release 1.1 (Density and chip fill).
+* The metal fill is floating and sign-off does not extract it. Taken as
+  grounded metal it leaves every slack of both levels positive, worst
+  +0.094 ns, and the boundary skew at 0.155 ns slow and 0.086 ns fast
+  (run 026, fill bound).
