@@ -2,13 +2,220 @@
 Rize-WF releases
 ===================
 
+Release 2.0
+===========
+
+Release 2.0 of Rize-WF is the full-rate derivative, commit 81d2457: the frozen RTL with two
+projection MACs a partition (levels ``wf_beam_fr`` and ``rize_wf_fr``, modules ``wf_beam`` and
+``rize_wf``), so that the input link sustains one sample a cycle across the four beams. Its
+outline, frozen at the derivative's first full pass, now stands in the locked limits of both
+levels as a goal on the die area. Both levels were built from a fresh clone of that commit with an
+empty build folder and signed off with the sign-off command's release bars in run 026. The layout
+is run 024's, rebuilt to the same GDS. Release 1.1 stays as it was and still rebuilds to run
+020's GDS.
+
+What the release holds
+----------------------
+
+* **Levels.** ``rize_wf``, one hard block of 7,127.04 x 1,583.82 um (11.29 mm2, 4.4999:1) that
+  holds four copies of the partition ``wf_beam``, 1,692.96 x 1,462.86 um, placed in R0 with
+  channels of 35.04 um (Rize-WF specification, Full-rate derivative).
+* **RTL.** Release 1.1's frozen RTL (commit bd68225), elaborated with ``WF_NUM_MACS=2``. No RTL
+  file changed.
+* **Flow.** Release 1.1's flow with the derivative's own settings (``make VARIANT=fr``): the new
+  outline, the boundary clock step after the partition's tree (Rize-WF specification, Partition
+  boundary clocks), the top's routed repair of the scan ports' nets with their case constants
+  lifted, and metal fill at the kit's 0.42 um spacing.
+* **Sign-off configuration.** ``signoff/wf_beam_fr.toml`` and ``signoff/rize_wf_fr.toml`` with
+  the locked limits, among them the goal on the die area, and an empty ``signoff/pending``.
+* **Hand-off.** ``make VARIANT=fr handoff HANDOFF_RUN=026`` gathers the views of both levels from
+  the release run and reads each back (Rize-WF integration notes, Full-rate derivative). It was
+  made at commit e7d95bb, which adds the derivative's hand-off scripts to the release commit and
+  changes no layout or sign-off input; the manifest names that commit and run 026.
+
+Figures against the targets
+---------------------------
+
+Every figure below is from run 026 unless another run is named. Figures are the sign-off
+command's on extracted parasitics, or the project script's where one is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 20 10
+
+   * - Target
+     - Limit
+     - ``wf_beam_fr``
+     - ``rize_wf_fr``
+     - Run
+   * - Sign-off verdict, release bars
+     - SIGNOFF PASS, nothing open
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks
+     - 026
+   * - Die area, frozen outline
+     - 2,476,563.47 and 11,287,948.49 um2, within 1 um2
+     - 2,476,563.47 um2
+     - 11,287,948.49 um2
+     - 026
+   * - Setup, 120 MHz, slow corner, ``func``
+     - WNS at least 0
+     - +1.102 ns
+     - +0.859 ns
+     - 026
+   * - Hold, every corner and mode
+     - WNS at least 0
+     - +0.098 ns
+     - +0.087 ns
+     - 026
+   * - Slack with the fill as grounded metal, project study
+     - every slack positive
+     - +0.868 ns setup, +0.101 ns hold
+     - +0.804 ns setup, +0.094 ns hold; skew 0.155 and 0.086 ns
+     - 026
+   * - Flat timing across the hierarchy, project script
+     - setup and hold met
+     - whole block: +0.806 ns setup, +0.063 ns hold
+     -
+     - 026
+   * - Boundary register skew, project script
+     - 0.2 ns slow, 0.1 ns fast
+     - 0.142 ns and 0.080 ns, 0 of 453 functional pins over
+     -
+     - 026
+   * - Sustained input rate, two MACs
+     - at least 0.99 samples a cycle
+     - 0.9999
+     - 0.9999
+     - 026, bench ``test=workload``
+   * - Cells after synthesis
+     - 76,000 and 24,000
+     - 38,038
+     - 11,405
+     - 026
+   * - Static IR drop
+     - 1.2% partition, 0.8% top
+     - 0.069%
+     - 0.0935%
+     - 026
+   * - DRC (main deck), LVS, router violations
+     - clean
+     - 0, pass, 0
+     - 0, pass, 0
+     - 026
+   * - Kit's extra DRC rules
+     - clean
+     - 0 markers
+     - 0 markers
+     - 024, same GDS
+   * - Kit's density rules
+     - clean but TM2.c, which is the chip's
+     - TM2.c alone
+     - TM2.c alone
+     - 026
+   * - Partition utilization, project script
+     - 52% within one point
+     - 52.4% (86.1% with the decap cells, not judged)
+     -
+     - 026
+   * - Channel between partitions, project script
+     - at most 40 um
+     -
+     - 35.04 um
+     - 026
+   * - Hold buffers, project script
+     - under 10% partition, 8% top
+     - 0.41%
+     - 1.77%
+     - 026
+   * - Cells off the approved list, project script
+     - 0
+     - 0
+     - 0
+     - 026
+   * - Scan shift, project simulation
+     - every chain shifts its length
+     - 4 chains of 1,230 and 1,231
+     - 5 chains
+     - 026
+   * - Four-state reset, project simulation
+     - outputs known in reset
+     -
+     - pass
+     - 026
+   * - Global route before detailed routing
+     - no overflow
+     - 7 tracks over on 7 gcell edges
+     - no overflow
+     - 025, 026
+
+What was run
+------------
+
+* ``make signoff-fr SIGNOFF_FLAGS=--release ORFS_THREADS=8`` in a fresh clone of commit 81d2457
+  with an empty build folder: cell list, synthesis, both layouts, the timing views,
+  ``signoff run --release`` on each level, scan shift of both levels, the four-state reset check,
+  flat timing, utilization, channels, hold buffers, boundary skew and the cell list of every
+  netlist. It took 53 min 14 s.
+* ``make VARIANT=fr extra-drc EXTRA_DRC_DECKS=density`` on that run's GDS.
+* ``make VARIANT=fr fill-bound`` on that run's layout.
+* ``make VARIANT=fr compare-runs`` against the record, which holds run 024's figures.
+* ``make VARIANT=fr handoff HANDOFF_RUN=026`` and ``make VARIANT=fr handoff-test`` on that run,
+  at commit e7d95bb: every read-back passed, and all 15 bad inputs failed.
+* Three attempts at the partition's global-route overflow, at placement and global route (run 025).
+* Release 1.1's layout again in the working checkout after this release's script changes, to GDS
+  equal to run 020's apart from dates.
+* CI (``.ci/run`` from a fresh clone with an empty HOME) on the commit that lands this note.
+
+What was not run
+----------------
+
+* The kit's extra rules on the release GDS. Its ``scripts/gds_digest.py`` digest equals that of
+  run 024's GDS at both levels (``97843eaa...`` and ``5fc9b883...``), on which the extra rules
+  found no marker (105.0 and 180.7 minutes), so that result stands.
+* The sign-off command's ``--record``. The layout and every figure are run 024's, whose record
+  the release run's ``record`` check passed.
+* An extraction that sees the floating fill: the fill bound takes it as grounded metal, which
+  bounds it from above.
+* Chip-level integration and timing of the block in a chip; no silicon exists.
+
+What is open
+------------
+
+* **Partition global route.** The partition's global route ends 7 tracks over on 7 gcell edges
+  of Metal2 and Metal4, one track each, at the sample-pair multiplexers (run 025). Three
+  attempts at placement left one track on one edge, none without overflow, so the release keeps
+  run 024's layout. Detailed routing clears it with no violation.
+* **TM2.c.** As in 1.1, the block adds no TopMetal2, which the chip's grid and fill must bring to
+  25%.
+* **Record and release in one run.** As in 1.1. This release needed no new record, since its
+  figures are run 024's.
+* **ENABLE and the core reset pulse.** As in 1.0 (Rize-WF design review, S2).
+* **Read-back margin.** The top's setup in shift mode reads back 4.40 ps from sign-off's at the
+  slow corner (2.52 at typical, 1.75 at fast), under the bound of 5 ps; every other slack reads
+  back within 0.4 ps. The cause was not traced.
+
+Taking 2.0 in place of 1.1
+--------------------------
+
+* The die grows from 6,838.08 x 1,519.56 um to 7,127.04 x 1,583.82 um and the channels narrow
+  from 36.00 to 35.04 um.
+* The beamformer ports, ``clk_core`` and ``rst_core_n`` move from the north centre to
+  x = 3,211.20 um, and the result ports to x = 3,681.60 um on the south edge.
+* The sustained input rate rises from 0.5038 to 0.9999 samples a cycle, so the beamformer may
+  send one sample a cycle; the ports and their protocols are unchanged (Rize-WF interface).
+* The block's power in the sustained workload rises from 81.67 to 111.34 mW (runs 020 and 026),
+  and the timing views, constraints and supply pins are the derivative's own
+  (Rize-WF integration notes, Full-rate derivative).
+
+
 Release 1.1
 ===========
 
 Release 1.1 of Rize-WF is commit bcfceee. It adds decap cells and a denser metal fill to the
 layout of release 1.0, so that the kit's density deck finds only TM2.c at each level. Both levels
 were built from a fresh clone of that commit with an empty build folder and signed off with the
-sign-off command's release bars in run 020 (``runs/020_release.rst``).
+sign-off command's release bars in run 020.
 
 What changed since 1.0
 ----------------------
@@ -20,14 +227,14 @@ What changed since 1.0
   detailed routing, one site free at each end of a gap, and keep 20 um from the top's clock
   chains: 61,662 in each partition (760,676 um2) and 42,099 at the top. The free ground outside
   the cells takes Activ fill for only 1.4% of the partition, so Activ comes from the decaps
-  (``runs/019_density.rst``).
+  (run 019).
 * **Metal fill.** The router's density fill with the project's rules: shapes along each layer's
   routing direction from 5 x 2 down to 1 x 1 um, 0.6 um from other shapes and 0.48 um from each
   other, kept 2 um from the clock tree's upper levels. TopMetal1 keeps the platform's fill, and
   TopMetal2 has none.
 * **Bench.** The run ``test=length_step`` (one line each at N = 8, 9, 15 and 16) catches the
   autocorrelation's sample valid inverted while paused, a survivor of the mutant check, and every
-  other survivor has its reason in ``runs/018_mutants.rst``.
+  other survivor has its reason in run 018.
 * **Hand-off.** ``make handoff HANDOFF_RUN=020`` names the release run in the manifest and the
   integration tables before the run table has its row.
 * **Studies.** ``make fill-bound`` times both levels with the fill as grounded metal, and
@@ -201,7 +408,7 @@ Release 1.0
 
 Release 1.0 of Rize-WF is commit ff22edf. Both levels were built from a fresh clone of that
 commit with an empty build folder and signed off with the sign-off command's release bars in
-run 016 (``runs/016_release.rst``). This note says what the release holds, its figures against
+run 016. This note says what the release holds, its figures against
 the targets, what was run and what was not, and what is open.
 
 What the release holds

@@ -54,5 +54,7 @@ run  id                        level    stage reached              WNS (ns)  TNS
 025  025_derivative_grt        wf_beam  route, attempt 1, flow     +0.967    0         +0.087     1         0    1,273,848   52.3%        c63a1d525d8e
 025  025_derivative_grt        wf_beam  route, attempt 2, flow     +0.797    0         +0.092     1         0    1,273,641   52.3%        c63a1d525d8e
 025  025_derivative_grt        wf_beam  global route, attempt 3    n/a       n/a       n/a        1         n/a  n/a         n/a          c63a1d525d8e
+026  026_release               wf_beam  GDS, release sign-off      +1.102    0         +0.098     7         0    1,276,325   52.4%        c63a1d525d8e
+026  026_release               rize_wf  GDS, release sign-off      +0.859    0         +0.087     0         0    321,240     n/a          0643af114b3e
 ===  ========================  =======  =========================  ========  ========  =========  ========  ===  ==========  ===========  ============
 

@@ -13,18 +13,20 @@ The routed top of release 1.1 (run 020), 6,838.08 x 1,519.56 um, with the AHB re
 the west end, the distribution in the north band and the merge in the south band. The partition's own layout is shown in the integration notes, Floorplan, keep-outs and
 routing.
 
-Release 1.1 is commit bcfceee, and release 1.0 commit ff22edf. The RTL is frozen at commit bd68225, with one projection MAC per
-partition (see the Rize-WF specification, RTL freeze). The frozen die is 6,838.08 x 1,519.56 um
+Release 1.1 is commit bcfceee, and release 1.0 commit ff22edf. Release 2.0, the full-rate
+derivative with two projection MACs a partition, is commit 81d2457 (run 026, see Full-rate
+derivative below). The RTL is frozen at commit bd68225, built with one projection MAC per
+partition for release 1.1 (see the Rize-WF specification, RTL freeze). The frozen die is 6,838.08 x 1,519.56 um
 (10.39 mm2, 4.5000:1, core 6,837.12 x 1,512.00 um), and the partition 1,620.00 x 1,398.60 um
-(2.27 mm2, core 1,610.40 x 1,383.48 um). What the release holds, what was run and what was not is
-in `doc/release.rst`.
+(2.27 mm2, core 1,610.40 x 1,383.48 um). What each release holds, what was run and what was not
+is in the release notes (Rize-WF releases).
 
 ## Targets and results
 
-Both levels were signed off with the sign-off command's release bars in run 020
-(`runs/020_release.rst`), from a fresh clone of the release commit with an empty build folder.
+Both levels of release 1.1 were signed off with the sign-off command's release bars in run 020,
+from a fresh clone of the release commit with an empty build folder.
 Release 1.1 adds decap cells and a denser metal fill to release 1.0's layout, so that the kit's
-density rules are met (`runs/019_density.rst`), and the routing from detailed routing on is new.
+density rules are met (run 019), and the routing from detailed routing on is new.
 Figures are the sign-off command's, on extracted parasitics, unless a project script is named.
 
 | Target | Limit | Partition `wf_beam` | Top `rize_wf` | Run |
@@ -69,13 +71,13 @@ Closed:
   clone.
 - The kit's density rules at both levels but TM2.c (run 020): decap cells take 80% of every row
   gap before detailed routing, for Activ, and a metal fill by the project's rules takes Metal1 to
-  Metal5 over 35% (`runs/019_density.rst`). Sign-off does not extract the fill; taken as grounded
+  Metal5 over 35% (run 019). Sign-off does not extract the fill; taken as grounded
   metal it leaves every slack of both levels positive (`make fill-bound`).
 - The top's clock distributed by plan, with the boundary skew within the specification's budget
   at both corners. The partition's global routing ends with no overflow.
 - The hand-off views of run 020, with stand-alone constraints for each mode and corner, read back
   with the tools that take them (`make handoff`), and the integration notes
-  (`doc/integration.rst`).
+  (Rize-WF integration notes).
 - The kit's extra DRC rules on both levels' release GDS (run 020).
 
 Open:
@@ -99,54 +101,69 @@ Open:
   1.1 were recorded in runs of their own on the same layout before the release run, which
   compared with them (run 020).
 
-## Full-rate derivative
+## Full-rate derivative, release 2.0
 
 The derivative builds the same frozen RTL with two projection MACs a partition (`WF_NUM_MACS = 2`),
 so that the input link sustains one sample a cycle across the four beams, on an outline of its
 own (Rize-WF specification, Full-rate derivative). `make signoff-fr` rebuilds and signs it off
 from a clean checkout in `build/fr` (`make VARIANT=fr` for single targets). Its levels are
 `wf_beam_fr` and `rize_wf_fr`; modules, clocks, modes and port prefixes are release 1.1's.
-Both levels give SIGNOFF PASS and every project check passes (run 024, partition layout of
-commit b1db952, top of 3156c13), and the kit's extra rules find no marker at either level.
+Release 2.0 is commit 81d2457. Both levels were signed off with the release bars in run 026, from
+a fresh clone of that commit with an empty build folder (53 minutes), every project check passed
+on it, and its layout is run 024's, with equal GDS.
 
 ![Rize-WF full-rate derivative, routed top](doc/figures/rize_wf_fr_final.png)
 
-The frozen outline is a partition of 1,692.96 x 1,462.86 um (core 1,683.36 x 1,447.74 um) and a
-die of 7,127.04 x 1,583.82 um (4.4999:1), with channels of 35.04 um. The beamformer ports,
-`clk_core` and `rst_core_n` stand at x = 3,211.20 um on the north edge and the result ports at
-x = 3,681.60 um on the south edge, midway between the near partitions' pins, not at the die's
-centre. After its clock tree the partition balances its boundary registers, which the tree had
-spread over 0.333 ns (Rize-WF specification, Partition boundary clocks).
+The frozen outline, now a goal on the die area in the locked limits of both levels, is a
+partition of 1,692.96 x 1,462.86 um (core 1,683.36 x 1,447.74 um) and a die of 7,127.04 x
+1,583.82 um (4.4999:1), with channels of 35.04 um. The beamformer ports, `clk_core` and
+`rst_core_n` stand at x = 3,211.20 um on the north edge and the result ports at x = 3,681.60 um
+on the south edge, midway between the near partitions' pins, not at the die's centre as in 1.1.
+After its clock tree the partition balances its boundary registers, which the tree had spread
+over 0.333 ns (Rize-WF specification, Partition boundary clocks). The integration notes have a
+section of their own for the derivative.
 
 | Target | Limit | Partition `wf_beam_fr` | Top `rize_wf_fr` | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 30 checks | 024 |
-| Setup, 120 MHz, slow corner | WNS at least 0 | +1.102 ns | +0.859 ns | 024 |
-| Hold, every corner and mode | WNS at least 0 | +0.098 ns | +0.087 ns | 024 |
-| Sustained input rate | at least 0.99 samples a cycle | | 0.9999 | 024, bench `test=workload` |
-| Cells after synthesis | 76,000 and 24,000 | 38,038 | 11,405 | 024 |
-| Static IR drop | 1.2% and 0.8% | 0.069% | 0.0935% | 024 |
-| Partition utilization | 52% within one point | 52.4% | | 024, project script |
-| Channel between partitions | at most 40 um | | 35.04 um | 024, project script |
-| Hold buffers | under 10% and 8% | 0.41% | 1.77% | 024, project script |
-| Flat timing | setup and hold met | +0.806 ns setup, +0.063 ns hold | | 024, project script |
-| Boundary register skew | 0.2 ns slow, 0.1 ns fast | 0.142 ns slow, 0.080 ns fast (run 023: 0.249 slow) | | 024, project script |
-| Scan shift, reset, cell list | pass | 4 chains, pass, pass | 5 chains, pass, pass | 024, project scripts |
-| Fill bound | every slack positive | +0.101 ns | +0.094 ns | 024 |
-| Kit's density rules | TM2.c alone | TM2.c alone | TM2.c alone | 024 |
-| Kit's extra DRC rules | no marker | 0 markers | 0 markers | 024 |
-| Global route before detailed routing | no overflow | **12 tracks** | none (release 1.1: 746) | 024 |
-| Placed cells | | 43,818 | 16,167 | 024 |
+| Sign-off verdict, release bars | SIGNOFF PASS, nothing open | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | 026 |
+| Die area, frozen outline | 2,476,563.47 and 11,287,948.49 um2, within 1 um2 | 2,476,563.47 um2 | 11,287,948.49 um2 | 026 |
+| Setup, 120 MHz, slow corner | WNS at least 0 | +1.102 ns | +0.859 ns | 026 |
+| Hold, every corner and mode | WNS at least 0 | +0.098 ns | +0.087 ns | 026 |
+| Sustained input rate | at least 0.99 samples a cycle | 0.9999 | 0.9999 | 026, bench `test=workload` |
+| Cells after synthesis | 76,000 and 24,000 | 38,038 | 11,405 | 026 |
+| Static IR drop | 1.2% and 0.8% | 0.069% | 0.0935% | 026 |
+| DRC, LVS, router violations | clean | 0, pass, 0 | 0, pass, 0 | 026, main deck |
+| Clock slew at typical | at most 150 ps | 56.1 ps | 56.7 ps | 026 |
+| Line and branch coverage | 90% | 100% / 99.2% | 99.8% / 99.1% | 026 |
+| Mutants caught | 85%, 70% in control | 27 of 30, 19 of 20 in control | 27 of 30, 19 of 20 in control | 026 |
+| Partition utilization | 52% within one point | 52.4% (86.1% with decap cells, not judged) | | 026, project script |
+| Channel between partitions | at most 40 um | | 35.04 um | 026, project script |
+| Hold buffers | under 10% and 8% | 0.41% | 1.77% | 026, project script |
+| Flat timing | setup and hold met | +0.806 ns setup, +0.063 ns hold, whole block | | 026, project script |
+| Boundary register skew | 0.2 ns slow, 0.1 ns fast | 0.142 ns slow, 0.080 ns fast, no functional pin over | | 026, project script |
+| Scan shift, reset, cell list | pass | 4 chains, pass, pass | 5 chains, pass, pass | 026, project scripts |
+| Fill bound | every slack positive | +0.868 ns setup, +0.101 ns hold | +0.804 ns setup, +0.094 ns hold | 026, `make VARIANT=fr fill-bound` |
+| Kit's density rules | TM2.c alone | TM2.c alone | TM2.c alone | 026 |
+| Kit's extra DRC rules | no marker | 0 markers | 0 markers | 024, same GDS |
+| Global route before detailed routing | no overflow | **7 tracks on 7 gcell edges** | none (release 1.1: 746) | 025, 026 |
+| Placed cells | | 43,818 | 16,167 | 026 |
+| Hand-off read-back | slacks within 5 ps; views, GDS, cells, chains | pass, worst slack 4.40 ps off (top, shift, slow) | | 026, `make VARIANT=fr handoff` |
 
 Open in the derivative:
 
-- The partition's global route ends 12 tracks over in 7 gcells beside the tree's first branches
-  and the sample-pair multiplexers, which detailed routing clears with no violation.
+- The partition's global route ends one track over on each of 7 gcell edges, at the sample-pair
+  multiplexers, whose pins crowd Metal2 where the cells stand at the placement target by area.
+  Three attempts at placement (a tighter routability target for the placer, a density cap on the
+  cluster, and both) each left one track on one edge, so the release keeps run 024's layout
+  (run 025). Detailed routing clears it with no violation.
+- TM2.c as in release 1.1, left to the chip.
+- The top's setup in shift mode reads back 4.40 ps from sign-off's at the slow corner, under the
+  read-back's bound of 5 ps; the cause was not traced.
 - The partition's first trial was routed before the plan's review; the frozen outline's routing
   came after it.
 
-Release 1.1 rebuilds unchanged: after the derivative's changes both 1.1 levels laid out again to
-GDS equal to run 020's apart from dates (runs 023 and 024).
+Release 1.1 rebuilds unchanged: after this release's changes both 1.1 levels laid out again to
+GDS equal to run 020's apart from dates (runs 024 and 026).
 
 ## Running it
 
@@ -171,7 +188,10 @@ from the last sign-off run, reads each view back with the tool that takes it (sl
 and corner within 5 ps of sign-off's, pins, arcs, GDS outline, cell list, scan chains), writes
 `build/handoff/MANIFEST.tsv` with the sum, commit and run of every file, and writes the generated
 tables of the integration notes into `doc/generated/`. `make handoff-test` shows each read-back
-failing on a bad input.
+failing on a bad input. `make VARIANT=fr handoff HANDOFF_RUN=NNN` does the same for the derivative
+in `build/fr/handoff/` and writes its tables into `doc/generated/fr/`, with the slack through the
+ports and the density of each layer. These come from the kit's density deck on the same GDS, so run
+`make VARIANT=fr EXTRA_DRC_DECKS=density extra-drc` first (about 26 minutes for both levels at four threads).
 
 `make signoff` also writes the timing views that `make handoff` takes. For a release, record the
 figures in runs of their own if the layout changed (`signoff run signoff/LEVEL.toml --only ...
