@@ -1194,6 +1194,9 @@ stays within the specification's point.
      - 7,127.04 x 1,583.82 um (11,287,948 um2, 11.29 mm2), 4.4999:1, core
        7,126.08 x 1,576.26 um
 
+This outline was frozen at the derivative's first full pass, and the die area
+of each level is held to it within 1 um2 as a limit of the specification.
+
 The partition's TopMetal1 stripes keep release 1.1's pitch and phase, VSS at
 x = 18.00 + 72.00k um and VDD at x = 54.00 + 72.00k um. The top's stripe
 between two copies runs 0.48 um west of the channel's middle.
