@@ -4,7 +4,9 @@ Rize-WF interface
 
 Rize-WF has three interfaces. The beamformer input enters at the centre of the
 north edge and the result output leaves at the centre of the south edge, both
-on clk_core. The AHB-Lite register interface is on the west edge, on
+on clk_core. In the full-rate derivative (release 2.0) both stand off the
+centre, at the positions given in the Rize-WF integration notes, Full-rate
+derivative. The AHB-Lite register interface is on the west edge, on
 clk_fabric. All functional outputs come straight from flops, and all
 functional inputs go straight into flops (the AHB inputs into the slave's
 address-phase registers, after a little decode).
