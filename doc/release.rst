@@ -164,7 +164,9 @@ What was run
   at commit e7d95bb: every read-back passed, and all 15 bad inputs failed.
 * Three attempts at the partition's global-route overflow, at placement and global route (run 025).
 * Release 1.1's layout again in the working checkout after this release's script changes, to GDS
-  equal to run 020's apart from dates.
+  equal to run 020's apart from dates, and its sign-off without the release bars, ``make handoff``
+  and ``make handoff-test`` on the changed hand-off scripts: every part passed, and the tables
+  equal 1.1's but for the run label (run 026).
 * CI (``.ci/run`` from a fresh clone with an empty HOME) on the commit that lands this note.
 
 What was not run

@@ -136,6 +136,15 @@ This release changed no layout input of release 1.1. Its two levels, laid out ag
 working checkout at commit b3e0b64 (``make signoff-layout``, 5 min 36 s), gave GDS equal to run
 020's apart from dates (``78d204a7...`` and ``f270af5b...``).
 
+Release 1.1's hand-off path was run again on the changed scripts. The working checkout at
+commit ed633a9 signed off both 1.1 levels of that layout without the release bars
+(``make signoff-wf_beam signoff-rize_wf``, 47 min 52 s: ``SIGNOFF PASS wf_beam: 30 passed``,
+``SIGNOFF PASS rize_wf: 31 passed``), and ``make handoff HANDOFF_RUN=020`` passed every part. Its
+tables equal release 1.1's committed ones but for the run label, which now reads "run 020" from
+the run table where the committed tables say "run 020, named at hand-off", and the line breaks
+that follow from it, so the committed tables were kept. ``make handoff-test`` showed its 11 bad
+inputs failing.
+
 Open
 ----
 
