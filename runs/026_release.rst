@@ -145,6 +145,12 @@ the run table where the committed tables say "run 020, named at hand-off", and t
 that follow from it, so the committed tables were kept. ``make handoff-test`` showed its 11 bad
 inputs failing.
 
+CI
+--
+
+``.ci/run`` from a fresh clone of commit ce4a6aa with an empty HOME: 18 passed, 0 failed, in
+6 min 15 s on a quiet machine (8 min 41 s at commit 69a0f96 beside the hand-off's runs).
+
 Open
 ----
 

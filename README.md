@@ -178,7 +178,7 @@ a count of passed and failed steps in `build/ci/summary.txt`:
 - the partition's scan shift and scan enable checks, and the four-state reset check of the top
 - the RTL and testbench elaborated at two and three MACs (`test=workload` and `test=odd_length`)
 - the full-rate derivative's lock, design and bench checks at both levels, and its synthesis with
-  the cell list (18 steps in 10 min 21 s from a fresh clone at commit e360420, beside other runs)
+  the cell list (18 steps in 6 min 15 s from a fresh clone at commit ce4a6aa with an empty HOME)
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the sign-off command on each
 level, and runs the project's own checks: the scan shift simulation, the four-state reset check,
