@@ -495,6 +495,94 @@ the first outline (run 021).
      - Given in the README's derivative table and in the specification.
      - README
 
+Spare cells and metal-only changes
+----------------------------------
+
+The plan for spare cells and metal-only changes in release 2.1 (Rize-WF
+specification, Spare cells and metal-only changes) was read against the
+derivative's limits and release 2.0's layout. E1 to E6 came from that reading.
+Each fix is part of the plan as it now stands. The tests belong to the release
+2.1 runs, on its layout and on a trial change made to it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 32 23
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Clock of a spare flop. A spare flop with its clock pin tied off has to
+       be joined to a leaf net of the tree in metal. The leaf nets are built
+       to the fanout limit of 8, so a leaf would have to move, with 20 ps of
+       boundary skew left at the fast corner.
+     - high
+     - Each cluster has a clock gate for each of its clocks, a sink of the
+       ungated tree from insertion, with its enable tied low and its test
+       enable on ``scan_en``. The spare flops hang on its output. A change
+       connects the gate's enable and the flops' data only, and touches no
+       clock net.
+     - sign-off clock checks of the trial, boundary skew script on the trial
+       layout (release 2.1 runs)
+   * - E2
+     - Antenna repair adding cells. The router's antenna repair of a change
+       inserts a diode, which alters the base layers, and the change is no
+       longer metal-only.
+     - high
+     - Four spare diodes in each cluster, placed unconnected. The ECO stage
+       mends antenna faults by a change of layer or with those diodes, and
+       fails rather than insert a cell.
+     - sign-off of the trial, with the ``[frozen]`` check keeping
+       ``base_layers``, and its antenna check (release 2.1 runs)
+   * - E3
+     - Full scan with used spares. A spare flop left off the chains is not
+       covered by scan, and stitching it in once it is used changes the chain
+       lengths.
+     - medium
+     - The spare flops are stitched into their clock's chains at insertion by
+       the same location-ordered stitch, so the partition's chains hold 1,240
+       flops each. They shift with the chain and hold in functional mode, and
+       a change connects only their data.
+     - scan shift simulation of release 2.1 and of the trial, with equal
+       chain lengths (release 2.1 runs)
+   * - E4
+     - Area budget without reserve. The routed partition stood at 52.4% in
+       release 2.0 (run 026). Spending the whole 0.6 points under 53% on
+       spares lets the growth of the tree and of repair push the partition
+       over 53%.
+     - medium
+     - Spares with their ties and diodes take at most 0.4 points of the core
+       (9,748 um2). The 19 planned clusters take 7,239.46 um2, 0.297 points.
+     - utilization check on the routed release 2.1 partition, with the spare
+       area stated (release 2.1 runs)
+   * - E5
+     - Trial against the locked testbench. A trial that changes a compare
+       alters result beats that the bench checks, and a new register field
+       changes what is read from bits that are unused today.
+     - medium
+     - The trial leaves the released behaviour at reset and the reads of the
+       existing bits as they are, so the locked testbench passes unchanged. A
+       test beside it checks the new behaviour.
+     - sign-off of the trial, which runs the locked testbench, and the test
+       beside it, which fails on the released RTL and passes on the trial
+       (release 2.1 runs)
+   * - E6
+     - Flops far from any cluster. With the clusters kept out of the SRAM pin
+       channels, the read data registers there stand about 800 um from the
+       nearest one.
+     - medium
+     - Two clusters in the middle rows of each pin channel, clear of the five
+       rows along each pin edge, bring those registers within about 250 um.
+       Every flop must be within 400 um of a complete cluster with flops of
+       its clock.
+     - spare distance check on the routed partition, seen to fail once with
+       a cluster removed (release 2.1 runs)
+
+Bench and flow runs
+-------------------
+
 The bench runs are selected by the plusargs shown, as listed for the top's
 sign-off.
 

@@ -1323,6 +1323,257 @@ about 5% of the period (-0.42 ns), and global routes that end without
 overflow at both levels. Only then is the layout routed in full.
 
 
+Spare cells and metal-only changes
+==================================
+
+Release 2.1 of the full-rate derivative places clusters of spare cells at both
+levels, so that a later change of logic can be made in the metal layers alone.
+It keeps the frozen RTL. The layout flow inserts the clusters from a cell mix and
+a list of sites in each level's layout settings, and the spares are judged
+with the rest of the layout.
+
+Cluster mix
+-----------
+
+Every cluster holds the cells below, all from the approved cell list. We sized
+the mix for the small fixes that this logic would need. Cells are taken at _2
+where the list has that strength. XOR2, XNOR2 and OAI21 are approved at _1
+only, and the buffer is a _4. Areas are those of the kit's cell outlines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 8 10 46
+
+   * - Role
+     - Cell
+     - Count
+     - Area (um2)
+     - Reason
+   * - NAND2, NOR2
+     - ``sg13g2_nand2_2``, ``sg13g2_nor2_2``
+     - 2 each
+     - 43.546
+     - Most small fixes gate or qualify a term, in either polarity.
+   * - AND2, OR2
+     - ``sg13g2_and2_2``, ``sg13g2_or2_2``
+     - 1 each
+     - 21.773
+     - A positive term without an inverter.
+   * - XOR2, XNOR2
+     - ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
+     - 1 each
+     - 29.030
+     - A changed compare, or a fix of the parity kind.
+   * - AOI21, OAI21
+     - ``sg13g2_a21oi_2``, ``sg13g2_o21ai_1``
+     - 1 each
+     - 23.587
+     - An and-or or or-and term in one stage.
+   * - MUX2
+     - ``sg13g2_mux2_2``
+     - 2
+     - 39.917
+     - The most common change is a select ahead of a register's D input, or
+       between the old and the new value.
+   * - inverter
+     - ``sg13g2_inv_2``
+     - 2
+     - 14.515
+     - Polarity.
+   * - buffer
+     - ``sg13g2_buf_4``
+     - 1
+     - 14.515
+     - Drives a longer new net.
+   * - antenna diode
+     - ``sg13g2_antennanp``
+     - 4
+     - 21.773
+     - Antenna repair of a change without new cells.
+   * - scan flop
+     - ``sg13g2_sdfrbpq_1``
+     - 2 a clock
+     - 127.008
+     - A new bit or two of state. It is the design's own flop after the scan
+       swap, with asynchronous reset.
+   * - clock gate
+     - ``sg13g2_slgcp_1``
+     - 1 a clock
+     - 30.845
+     - A used flop clocks through it, so no clock net is touched.
+   * - tie high, tie low
+     - ``sg13g2_tiehi``, ``sg13g2_tielo``
+     - 1 each
+     - 14.515
+     - Constants for the unused inputs.
+   * - cluster
+     -
+     - 24
+     - 381.024
+     -
+
+The four clusters at the top's west end stand over the register block, which
+has flops of both clocks. They hold a second clock gate and two more flops, for
+clk_fabric, and come to 27 cells and 538.877 um2.
+
+Sites and keep-outs
+-------------------
+
+The clusters are inserted after global placement, ahead of the scan stitch and
+the clock tree, at the planned sites below. Each is packed into four rows
+centred on its site and legalized with the other cells. The insertion stops
+with an error where a cluster would overlap a keep-out or a macro's row halo,
+or does not fit in its rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 52 20
+
+   * - Level
+     - Clusters
+     - Sites (um)
+     - Clocks
+   * - partition
+     - c00 to c05
+     - south band, y = 245 at x = 145, 425, 705, 985, 1,265 and 1,545
+     - clk_core
+   * - partition
+     - c06 to c14
+     - logic column west of the SRAMs, x = 150, 450 and 750 by y = 650,
+       975 and 1,300
+     - clk_core
+   * - partition
+     - c15 to c18
+     - middle rows of the SRAM pin channels, x = 1,100 and 1,490 at
+       y = 736.2 and 1,217.16
+     - clk_core
+   * - top
+     - w0 to w3
+     - west end, x = 115 at y = 200, 600, 1,000 and 1,350
+     - clk_core and clk_fabric
+   * - top
+     - n550 to n5950
+     - north band, y = 1,572.48 at x = 550 to 5,950 every 600
+     - clk_core
+   * - top
+     - s550 to s5950
+     - south band, y = 11.34 at the same x
+     - clk_core
+
+The band clusters take the four rows along the die edge, away from the
+partition pins and the trunk's middle row. The keep-outs are these:
+
+* in the partition, the sample-pair multiplexer hotspot of run 025 with 50 um
+  round it, (430, 725) to (660, 925) um, and the five rows along each SRAM pin
+  edge
+* at the top, the middle five rows of each band and the three channels between
+  the partitions, which carry the clock trunk
+
+Every flop of each level must be within 400 um of a complete cluster with flops
+of its own clock, measured from the flop's centre to the cluster's centre as
+Manhattan distance. The read data registers in the SRAM pin channels have two
+clusters in each channel, about 250 um away, so they need no larger allowance.
+The spare distance check, a project script, measures this on the routed layout
+of each level.
+
+Clocks and scan of the spares
+-----------------------------
+
+Each clock gate of a cluster is a sink of the ungated tree. Its CLK pin is
+joined to the clock's root net before the tree is built, its enable (GATE) is
+tied low, and its test enable (SCE) is on ``scan_en``. The cluster's spare
+flops of that clock hang on its output. Each flop's RESET_B is on the reset
+net of the nearest design flop of the same clock. The west-end clusters of the
+top have a gate and flops for each of clk_core and clk_fabric.
+
+The spare flops are stitched into their clock's chains by the same
+location-ordered stitch as the design's flops. The partition's four chains
+hold 1,240 flops each, against 1,230 and 1,231 without spares. The top's
+chains hold ... (to be filled from the release 2.1 runs).
+
+While ``scan_en`` is asserted the gates pass the clock and the spare flops
+shift with their chains. In functional mode the gates stay closed, so the
+flops hold their state. A change that uses a spare flop connects only its
+gate's enable and the flop's data input. No clock net is touched, full scan
+holds, and the chain lengths stay as they are. The spare flops' clock, scan and reset pins are never
+reconnected by a change.
+
+Tie-off and protection
+----------------------
+
+Each cluster has one tie pair. The inputs of NAND2, AND2 and OAI21 are tied
+high and those of the other spare gates low, as are the flops' D inputs and
+the clock gates' enables. Outputs are left open, and the diodes are not connected. The
+tie nets have more than 8 loads, but they carry constants, which the fanout
+limit does not count.
+
+The spare logic, the diodes, the ties and the tie nets are marked
+``dont_touch`` at insertion. The flops and clock gates are left free, because a
+held flop stops the clock tree builder and blocks the buffering of the
+``scan_en`` and reset nets. The spare distance check therefore also confirms,
+on the final layout, that every spare keeps its master and its connections.
+
+Area budget
+-----------
+
+The partition's utilization, its cells, spares and SRAMs over the core, must
+stay within 52% plus or minus one point on the frozen outline. Release 2.0
+routed at 52.4% (run 026), 0.6 points under the ceiling. Spares take at most
+0.4 points of those, with their ties and diodes, so that 0.2 points stay for
+the growth of the tree and of repair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - Area (um2)
+     - Points of the partition core
+   * - partition core
+     - 2,437,068
+     - 100
+   * - limit for spares, ties and diodes
+     - 9,748
+     - 0.4
+   * - partition, 19 clusters of 381.024 um2
+     - 7,239.46
+     - 0.297
+   * - top, 20 clusters of 381.024 um2 and 4 of 538.877 um2
+     - 9,775.99
+     -
+
+The routed utilization of release 2.1 and the spare area that it holds
+are ... (to be filled from the release 2.1 runs).
+
+Metal-only changes
+------------------
+
+A metal-only change keeps the base layers, the cells and their places, the pins
+and the outline of the released layout. The base layers are every layer below
+Metal1, Cont included. In release 2.0's GDS of both levels these are Activ, GatPoly,
+pSD, NWell and Cont, as the kit's KLayout layer properties name them (the
+kit's stream map lists only Metal1 and the layers above it). The ``[frozen]``
+check of the sign-off command, with ``keep = base_layers, pins, outline``,
+judges a change against the released layout, and the project writes no checker
+of its own for it.
+
+A change goes through the ECO stage of the flow:
+
+#. The changed RTL is synthesized again. The fan-in of each changed register,
+   cut at register outputs and ports, forms the patch, which is mapped onto
+   spare cells.
+#. The spares are connected to the design's nets in metal, and only the
+   touched nets are routed again.
+#. Antenna faults of those nets are mended by a change of layer or by the
+   cluster's spare diodes. The stage fails rather than insert a cell, because
+   a new cell changes the base layers.
+#. The metal fill is made again.
+#. The result is written as a new flow variant beside the released layout.
+
+The equivalence of a changed netlist is judged against the resynthesized
+changed RTL.
+
+
 Verification
 ============
 
