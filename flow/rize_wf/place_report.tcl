@@ -12,6 +12,11 @@ set paths_report $::env(REPORTS_DIR)/3_3_place_gp_paths.rpt
 # BUS STAGES
 source [file join [file dirname [info script]] stages.tcl]
 
+# SPARE CELLS
+if { [info exists ::env(SPARE_SITES)] } {
+  source [file join [file dirname [info script]] .. common spares.tcl]
+}
+
 # SCAN CHAINS
 source [file join [file dirname [info script]] .. common scan_stitch.tcl]
 

@@ -101,6 +101,28 @@ export POST_GLOBAL_PLACE_TCL = $(RIZE_WF_FLOW)/place_report.tcl
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 
+# SPARE CELLS
+# Clusters of spare gates and scan flops for metal-only changes, placed after
+# global placement on a planned pattern: four over the register block in the
+# west end, with flops of both clocks, and ten in each band from x = 550 to
+# 5,950 um every 600 um, where the band's flops end. The band clusters take
+# the four rows along the die edge, away from the partition pins and from the
+# trunk's middle row. Every flop is then within 400 um of a complete cluster.
+# The keep-outs are the five middle rows of each band and the channels
+# between the partitions, which carry the clock trunk.
+export SPARE_CELLS = $(COMMON_FLOW)/spare_cells.txt
+export SPARE_ROWS = 4
+export SPARE_MACRO_HALO = $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y)
+SPARE_BAND_X := 550 1150 1750 2350 2950 3550 4150 4750 5350 5950
+export SPARE_SITES = \
+  w0 115 200 clk_core+clk_fabric  w1 115 600 clk_core+clk_fabric \
+  w2 115 1000 clk_core+clk_fabric  w3 115 1350 clk_core+clk_fabric \
+  $(foreach x,$(SPARE_BAND_X),n$(x) $(x) 1572.48 clk_core) \
+  $(foreach x,$(SPARE_BAND_X),s$(x) $(x) 11.34 clk_core)
+export SPARE_KEEPOUT = \
+  0 1542.24 7127.04 1561.14  0 22.68 7127.04 41.58 \
+  1943.04 0 1978.08 1583.82  3671.04 0 3706.08 1583.82  5399.04 0 5434.08 1583.82
+
 # CLOCK TREE
 # A trunk of the strongest approved buffers runs along the band from the
 # clock port as two H-trees, one to the partition clock pins and one to taps

@@ -70,6 +70,11 @@ foreach sram [$block getInsts] {
 }
 puts "read data registers: $moved moved to the SRAM pins"
 
+# SPARE CELLS
+if { [info exists ::env(SPARE_SITES)] } {
+  source [file join [file dirname [info script]] .. common spares.tcl]
+}
+
 # SCAN CHAINS
 # Stitched once the read data registers sit at their pins, so that the chains follow them.
 source [file join [file dirname [info script]] .. common scan_stitch.tcl]

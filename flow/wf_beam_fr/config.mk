@@ -85,6 +85,30 @@ export PRE_GLOBAL_PLACE_TCL = $(WF_BEAM_FLOW)/read_nets.tcl
 export POST_GLOBAL_PLACE_TCL = $(WF_BEAM_FLOW)/read_registers.tcl
 export PRE_DETAIL_PLACE_TCL = $(WF_BEAM_FLOW)/channels.tcl
 
+# SPARE CELLS
+# Clusters of spare gates and scan flops for metal-only changes, placed after
+# global placement on a planned pattern: six along the south band (y = 245),
+# a grid of three by three over the logic west of the SRAMs, and two in the
+# middle rows of each SRAM pin channel for the read data registers there. Every
+# flop is then within 400 um of a complete cluster. The keep-outs are the
+# sample-pair multiplexer hotspot with 50 um round it (run 025) and the five
+# rows along each SRAM's pin edge.
+export SPARE_CELLS = $(COMMON_FLOW)/spare_cells.txt
+export SPARE_ROWS = 4
+export SPARE_MACRO_HALO = $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y)
+export SPARE_SITES = \
+  c00 145 245 clk_core  c01 425 245 clk_core  c02 705 245 clk_core \
+  c03 985 245 clk_core  c04 1265 245 clk_core  c05 1545 245 clk_core \
+  c06 150 650 clk_core  c07 450 650 clk_core  c08 750 650 clk_core \
+  c09 150 975 clk_core  c10 450 975 clk_core  c11 750 975 clk_core \
+  c12 150 1300 clk_core  c13 450 1300 clk_core  c14 750 1300 clk_core \
+  c15 1100 736.2 clk_core  c16 1490 736.2 clk_core \
+  c17 1100 1217.16 clk_core  c18 1490 1217.16 clk_core
+export SPARE_KEEPOUT = \
+  430 725 660 925 \
+  893.36 1171.80 1687.84 1190.70  893.36 1243.62 1687.84 1262.52 \
+  893.36 690.84 1687.84 709.74  893.36 762.66 1687.84 781.56
+
 # CLOCK TREE
 # Every level of the tree, the root included, takes approved clock buffers
 # alone, so no minimum-size buffer or inverter can enter it. Leaf clusters of 8
