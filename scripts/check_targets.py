@@ -15,6 +15,9 @@ from collections import defaultdict
 # partitions showed, so the routed figure must land within one point.
 UTILIZATION_PCT = 52.0
 UTILIZATION_BAND = 1.0
+# Spare cells, with their ties and diodes, count in the utilization and may
+# take this share of the core on their own
+SPARE_LIMIT_POINTS = 0.4
 CHANNEL_UM = 40.0
 HOLD_BUFFER_PCT = {'partition': 10.0, 'top': 8.0}
 HOLD_BUFFER_NAMES = 'hold[0-9]*'
@@ -169,7 +172,16 @@ def utilization(options):
     with_decaps = 100.0 * (sum(cells.values()) + sum(decaps.values()) + macros) / core
     print(f'  decap cells {sum(decaps.values()):,.0f} um2 ({len(decaps)}), '
           f'utilization with them {with_decaps:.1f}% (not judged)')
-    return low <= figure <= high
+
+    spares = {name: area for name, area in cells.items() if name.startswith('spare_')}
+    spare_points = 100.0 * sum(spares.values()) / core
+    spares_fit = spare_points <= SPARE_LIMIT_POINTS
+    if spares:
+        print(f'  spare cells {sum(spares.values()):,.3f} um2 ({len(spares)}), {spare_points:.4f} points of the core, '
+              f'limit {SPARE_LIMIT_POINTS} points: {"pass" if spares_fit else "FAIL"}')
+    else:
+        print('  no spare cells')
+    return low <= figure <= high and spares_fit
 
 
 def channels(options):

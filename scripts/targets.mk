@@ -147,6 +147,8 @@ targets-test: $(BUILD)/cells/dont_use.txt
 	@$(call expect_miss,$(PYTHON) scripts/check_targets.py utilization --run bad \
 	  --def $(TARGETS_CASES)/targets_partition_bad.def \
 	  $(addprefix --lef ,$(TARGETS_CELL_LEF) $(TARGETS_SRAM_LEF)),1,utilization)
+	@$(call expect_miss,$(PYTHON) scripts/check_targets.py utilization --run bad \
+	  --def $(TARGETS_CASES)/targets_spares_bad.def $(addprefix --lef ,$(TARGETS_CELL_LEF)),1,spare area)
 	@$(call expect_miss,$(PYTHON) scripts/check_targets.py hold-buffers --run bad --level partition \
 	  --def $(TARGETS_CASES)/targets_partition_bad.def \
 	  $(addprefix --lef ,$(TARGETS_CELL_LEF) $(TARGETS_SRAM_LEF)),1,hold buffers)
