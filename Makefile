@@ -207,8 +207,9 @@ $(addprefix ci-,$(CI_STEPS)): ci-%: $$(addprefix ci-,$$(CI_NEEDS_$$*))
 # Every level from the checkout to GDS, then the sign-off command on each level and the
 # project's own scripts. Each part runs even when an earlier one failed, so that one run
 # shows every miss; the target fails at the end if any part did.
+# Release 1.1 has no spare cells, so only the derivative's sign-off measures them.
 SIGNOFF_PARTS := signoff-layout signoff-wf_beam signoff-rize_wf scan-shift reset-check \
-  flat-timing flat-timing-hold check-targets
+  flat-timing flat-timing-hold check-targets $(if $(filter fr,$(VARIANT)),spare-distance)
 
 .PHONY: signoff signoff-layout signoff-wf_beam signoff-rize_wf
 signoff:
@@ -240,6 +241,67 @@ signoff-wf_beam signoff-rize_wf: signoff-%:
 
 SIGNOFF_RUN_CORES ?= 8
 SIGNOFF_FLAGS ?=
+
+# SPARE CLUSTERS
+# Every flop of a level must lie within SPARE_DISTANCE_UM, flop centre to cluster centre
+# and Manhattan, of a complete spare cluster with flops of its clock. The partition's
+# spare area is held to 0.4 points of its core, and the top's is only reported.
+SPARE_DISTANCE_UM ?= 400
+SPARE_AREA_POINTS_wf_beam := 0.4
+SPARE_DIR := $(BUILD)/spares
+SPARE_TEST := $(SPARE_DIR)/test
+SPARE_DEF_wf_beam = $(WF_BEAM_FINAL)/wf_beam.def
+SPARE_DEF_rize_wf = $(RIZE_WF_FINAL)/rize_wf.def
+SPARE_LEFS_wf_beam = $(TARGETS_CELL_LEF) $(TARGETS_SRAM_LEF)
+SPARE_LEFS_rize_wf = $(TARGETS_CELL_LEF) $(TARGETS_PARTITION_LEF)
+
+# $(1) level, $(2) DEF
+spare_distance = $(PYTHON) scripts/spares/spare_distance.py --def $(2) --limit-um $(SPARE_DISTANCE_UM) \
+  --cells flow/common/spare_cells.txt --liberty $(STDCELL_SLOW_LIB) \
+  $(addprefix --lef ,$(SPARE_LEFS_$(1))) $(addprefix --area-points ,$(SPARE_AREA_POINTS_$(1)))
+
+.PHONY: spare-distance spare-distance-test
+spare-distance:
+	@mkdir -p $(SPARE_DIR)
+	@status=0; \
+	  $(foreach level,$(LEVELS),$(call spare_distance,$(level),$(SPARE_DEF_$(level))) \
+	    > $(SPARE_DIR)/$(level).txt || status=1; cat $(SPARE_DIR)/$(level).txt;) \
+	  exit $$status
+
+# The bad layouts are made from the partition's: one cluster taken out, a spare flop
+# resized, every cluster taken out, and the DEF cut short. A case passes only when the
+# report also names its fault, since the layout itself may already fail.
+# $(1) instance name prefix, $(2) result
+spare_drop = removed=$$(grep -cE '^ *- $(1)[^ ]* sg13g2_' $(SPARE_DEF_wf_beam)); \
+  sed -E '/^ *- $(1)[^ ]* sg13g2_/d; s/\( $(1)[^ ]* [^ ]+ \) ?//g' $(SPARE_DEF_wf_beam) | \
+  awk -v removed=$$removed '/^COMPONENTS [0-9]+ ;$$/ { $$2 -= removed } { print }' > $(2)
+
+# $(1) DEF, $(2) exit code, $(3) text of the report, $(4) case
+spare_expect = $(call spare_distance,wf_beam,$(1)) > $(basename $(1)).txt; code=$$?; \
+  if [ $$code -eq $(2) ] && grep -q -- '$(3)' $(basename $(1)).txt; then echo "$@: $(4) fails as it should ($$code)"; \
+  else echo "$@: $(4) gave $$code, not $(2) with '$(3)'"; exit 1; fi
+
+spare_over = $$(sed -n 's/^  flops over [0-9.]* um: \([0-9]*\).*/\1/p' $(1))
+
+# Without c00 the flops of the south-west corner are about 570 um from the next cluster.
+spare-distance-test:
+	@rm -rf $(SPARE_TEST) && mkdir -p $(SPARE_TEST)
+	@$(call spare_distance,wf_beam,$(SPARE_DEF_wf_beam)) > $(SPARE_TEST)/layout.txt; \
+	  test $$? -le 1 || { cat $(SPARE_TEST)/layout.txt; exit 1; }
+	@$(call spare_drop,spare_c00_,$(SPARE_TEST)/no_c00.def)
+	@$(call spare_expect,$(SPARE_TEST)/no_c00.def,1,clusters: 18 found,cluster c00 taken out)
+	@before=$(call spare_over,$(SPARE_TEST)/layout.txt); after=$(call spare_over,$(SPARE_TEST)/no_c00.txt); \
+	  echo "$@: flops over $(SPARE_DISTANCE_UM) um, $$before in the layout and $$after without c00"; \
+	  test -n "$$before" && test "$$after" -gt "$$before"
+	@sed -E 's/^( *- spare_c07_dff_clk_core_0) sg13g2_sdfrbpq_1 /\1 sg13g2_sdfrbpq_2 /' $(SPARE_DEF_wf_beam) \
+	  > $(SPARE_TEST)/resized.def
+	@$(call spare_expect,$(SPARE_TEST)/resized.def,1,spare_c07_dff_clk_core_0 is sg13g2_sdfrbpq_2,a spare flop resized)
+	@$(call spare_drop,spare_,$(SPARE_TEST)/no_spares.def)
+	@$(call spare_expect,$(SPARE_TEST)/no_spares.def,1,clusters: 0 found,a layout without spares)
+	@head -n 1000000 $(SPARE_DEF_wf_beam) > $(SPARE_TEST)/cut.def
+	@$(call spare_expect,$(SPARE_TEST)/cut.def,2,ends before END DESIGN,a DEF cut short)
+	@$(call spare_expect,$(SPARE_TEST)/no_such.def,2,no such DEF,a missing DEF)
+	@rm -f $(SPARE_TEST)/*.def
 
 # RUN COMPARISON
 # The figures of the last sign-off run of each level against an earlier run's
