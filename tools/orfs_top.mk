@@ -5,7 +5,7 @@
 
 ROUTER_EXE ?= /usr/local/bin/laypnr
 LAYOUT_VIEWER ?= openroad
-ORFS_THREADS ?= 4
+ORFS_THREADS ?= 8
 BUILD ?= build
 ORFS_PLATFORM := ihp-sg13g2
 ORFS_PLATFORM_DIR := $(FLOW_HOME)/platforms/$(ORFS_PLATFORM)
