@@ -127,6 +127,8 @@ include tools/scan.mk
 # (2_1_floorplan.sdc) when its floorplan targets run in parallel.
 CI_DIR := $(BUILD)/ci
 CI_JOBS ?= 3
+# Three steps run side by side, so each layout step keeps four threads, as in the CI record.
+CI_ORFS_THREADS ?= 4
 CI_KEEP = $(addprefix -o ,$(BUILD)/cells/inputs.sha256 $(BUILD)/wf_beam/synth/inputs.sha256 \
   $(BUILD)/rize_wf/synth/inputs.sha256)
 
@@ -190,7 +192,7 @@ $(addprefix ci-,$(CI_STEPS)): ci-%: $$(addprefix ci-,$$(CI_NEEDS_$$*))
 	    echo "not run, since$$missing failed" > $(CI_DIR)/$*.log; \
 	    status=1; \
 	  else \
-	    $(MAKE) --no-print-directory -j 1 -S $(CI_MAKE_$*) > $(CI_DIR)/$*.log 2>&1; \
+	    $(MAKE) --no-print-directory -j 1 -S ORFS_THREADS=$(CI_ORFS_THREADS) $(CI_MAKE_$*) > $(CI_DIR)/$*.log 2>&1; \
 	    status=$$?; \
 	  fi; \
 	  seconds=$$(( $$(date +%s) - start )); \
@@ -591,6 +593,17 @@ HANDOFF_TEST_DOC = $(PYTHON) scripts/handoff/integration_tables.py $(HANDOFF_REP
   --def $(HANDOFF_FINAL_rize_wf)/rize_wf.def --cells $(BUILD)/cells/excluded.txt --out $(HANDOFF_TEST)/doc
 HANDOFF_TEST_SWAPPED := $(HANDOFF_TEST)/swapped
 
+# The port-slack table's filter must fail where it would keep scan_mode without its case
+# analysis or ahb_htrans[0] in a netlist that reads it, and where a port table leaves out
+# ahb_hwdata[24]. Each hand-off copy changes one thing, and the failure must name it.
+HANDOFF_TEST_HELD := $(HANDOFF_TEST)/filter_held
+HANDOFF_TEST_READ := $(HANDOFF_TEST)/filter_read
+HANDOFF_TEST_OMITTED := $(HANDOFF_TEST)/filter_omitted
+
+# $(1) hand-off copy, $(2) text of the failure
+handoff_filter_miss = ( $(HANDOFF_TEST_DOC) --handoff $(1) --boundary > $(1).log; code=$$?; \
+  grep -qF '$(2)' $(1).log || { echo "not failed for: $(2)" >&2; code=3; }; exit $$code )
+
 handoff-test-tables:
 	$(if $(VARIANT),,$(error handoff-test-tables tests a derivative's tables: give VARIANT))
 	@mkdir -p $(HANDOFF_TEST)
@@ -610,6 +623,23 @@ handoff-test-tables:
 	  cp -r $(HANDOFF_RESOLVE) $(HANDOFF_TEST_SWAPPED)/resolve && \
 	  cp $(HANDOFF_RESOLVE)/ports_wf_beam_shift_fast_1p32V_m40C.tsv $(HANDOFF_TEST_SWAPPED)/resolve/ports_rize_wf_shift_fast_1p32V_m40C.tsv
 	@$(call expect_miss,$(HANDOFF_TEST_DOC) --handoff $(HANDOFF_TEST_SWAPPED) --boundary,1,port slacks of the partition given as the top's)
+	@rm -rf $(HANDOFF_TEST_HELD) && mkdir -p $(HANDOFF_TEST_HELD)/readback && \
+	  ln -s $(abspath $(HANDOFF))/wf_beam $(abspath $(HANDOFF))/rize_wf $(abspath $(HANDOFF_RESOLVE)) $(HANDOFF_TEST_HELD)/ && \
+	  cp $(HANDOFF_READBACK)/* $(HANDOFF_TEST_HELD)/readback/ && \
+	  sed -i '/set_case_analysis.*scan_mode/d' $(HANDOFF_TEST_HELD)/readback/rize_wf_*.sdc
+	@$(call expect_miss,$(call handoff_filter_miss,$(HANDOFF_TEST_HELD),scan_mode reads 0 / 0),1,scan_mode timed without its case analysis)
+	@rm -rf $(HANDOFF_TEST_READ) && mkdir -p $(HANDOFF_TEST_READ)/rize_wf && \
+	  ln -s $(abspath $(HANDOFF))/wf_beam $(abspath $(HANDOFF_READBACK)) $(abspath $(HANDOFF_RESOLVE)) $(HANDOFF_TEST_READ)/ && \
+	  ln -s $(abspath $(HANDOFF))/rize_wf/* $(HANDOFF_TEST_READ)/rize_wf/ && \
+	  rm $(HANDOFF_TEST_READ)/rize_wf/rize_wf.v && \
+	  sed '$$s/^endmodule/assign htrans_read = ahb_htrans[0];\nendmodule/' $(HANDOFF)/rize_wf/rize_wf.v \
+	    > $(HANDOFF_TEST_READ)/rize_wf/rize_wf.v
+	@$(call expect_miss,$(call handoff_filter_miss,$(HANDOFF_TEST_READ),ahb_htrans[0] has a negative slack),1,ahb_htrans[0] kept in a netlist that reads it)
+	@rm -rf $(HANDOFF_TEST_OMITTED) && mkdir -p $(HANDOFF_TEST_OMITTED) && \
+	  ln -s $(abspath $(HANDOFF))/wf_beam $(abspath $(HANDOFF))/rize_wf $(abspath $(HANDOFF_READBACK)) $(HANDOFF_TEST_OMITTED)/ && \
+	  cp -r $(HANDOFF_RESOLVE) $(HANDOFF_TEST_OMITTED)/resolve && \
+	  sed -i '/^ahb_hwdata\[24\]\t/d' $(HANDOFF_TEST_OMITTED)/resolve/ports_rize_wf_func_slow_1p08V_125C.tsv
+	@$(call expect_miss,$(call handoff_filter_miss,$(HANDOFF_TEST_OMITTED),leaves out signal ports of the abstract: ahb_hwdata[24]),1,ahb_hwdata[24] left out of a port table)
 	@$(call expect_miss,$(PYTHON) scripts/handoff/manifest.py --handoff $(HANDOFF) $(HANDOFF_REPORTS) \
 	  --out $(HANDOFF_TEST)/MANIFEST.tsv,1,sign-off reports of VARIANT=$(VARIANT) read as release 1.1's)
 

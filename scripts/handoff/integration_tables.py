@@ -438,6 +438,9 @@ def scan_file(handoff, reports, out):
 # project's constraints, which the delivered ones give again within 5 ps. The
 # timer also gives a slack for a port that is held constant (0) or connected
 # to nothing (a number without a path), so those are left out and named.
+# A port that stays in with 0 for both slacks, or with a negative one, which
+# no signed-off port has, means that the constraints or the netlist do not fit
+# the port tables, and the table is not written.
 def read_port_slacks(path):
     with open(path) as handle:
         lines = handle.read().splitlines()
@@ -499,10 +502,24 @@ def boundary_file(handoff, reports, out):
                                  f'{" ".join(unknown[:5])}')
             budgets = read_sdc(os.path.join(handoff, 'readback', f'{TOP}_{mode}_{corner}.sdc'), read_references(
                 os.path.join(handoff, 'resolve', f'references_{TOP}_{mode}_{corner}.tsv')))
+            clocks = {port for port in signals if port in budgets
+                      and any(note.startswith('clock,') for note in budgets[port]['notes'])}
+            missing = sorted(set(signals) - set(slacks) - clocks)
+            if missing:
+                raise TableError(f'ports_{TOP}_{mode}_{corner}.tsv leaves out signal ports of the abstract: '
+                                 f'{" ".join(missing[:5])}')
             constant = sorted(port for port in slacks if port in budgets and port not in ('drivers', 'loads')
                               and any(note.startswith('held at') for note in budgets[port]['notes']))
             held[mode] = constant
             timed = [port for port in slacks if port not in constant and port not in unconnected]
+            for port in timed:
+                values = [float(value) for value in slacks[port]]
+                if all(value == 0 for value in values):
+                    raise TableError(f'{port} reads 0 / 0 in ports_{TOP}_{mode}_{corner}.tsv, as a port held '
+                                     f'constant does, but the {mode} constraints hold no case analysis on it')
+                if any(value < 0 for value in values):
+                    raise TableError(f'{port} has a negative slack in ports_{TOP}_{mode}_{corner}.tsv '
+                                     f'({" / ".join(slacks[port])}), although the netlist connects it')
             row = [mode, corner]
             for direction in ('input', 'output'):
                 ports = sorted(port for port in timed if signals[port] == direction)

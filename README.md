@@ -109,7 +109,8 @@ own (Rize-WF specification, Full-rate derivative). `make signoff-fr` rebuilds an
 from a clean checkout in `build/fr` (`make VARIANT=fr` for single targets). Its levels are
 `wf_beam_fr` and `rize_wf_fr`; modules, clocks, modes and port prefixes are release 1.1's.
 Release 2.0 is commit 81d2457. Both levels were signed off with the release bars in run 026, from
-a fresh clone of that commit with an empty build folder (53 minutes), every project check passed
+a fresh clone of that commit with an empty build folder (53 minutes with `ORFS_THREADS=8`,
+`SIGNOFF_RUN_CORES=8` and `TARGETS_THREADS=4`, the defaults), every project check passed
 on it, and its layout is run 024's, with equal GDS.
 
 ![Rize-WF full-rate derivative, routed top](doc/figures/rize_wf_fr_final.png)
@@ -178,7 +179,9 @@ a count of passed and failed steps in `build/ci/summary.txt`:
 - the partition's scan shift and scan enable checks, and the four-state reset check of the top
 - the RTL and testbench elaborated at two and three MACs (`test=workload` and `test=odd_length`)
 - the full-rate derivative's lock, design and bench checks at both levels, and its synthesis with
-  the cell list (18 steps in 6 min 15 s from a fresh clone at commit ce4a6aa with an empty HOME)
+  the cell list (18 steps in 6 min 15 s from a fresh clone at commit ce4a6aa with an empty HOME,
+  three steps side by side and the layout steps at four threads, as `CI_JOBS` and
+  `CI_ORFS_THREADS` give by default)
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the sign-off command on each
 level, and runs the project's own checks: the scan shift simulation, the four-state reset check,
@@ -191,7 +194,8 @@ tables of the integration notes into `doc/generated/`. `make handoff-test` shows
 failing on a bad input. `make VARIANT=fr handoff HANDOFF_RUN=NNN` does the same for the derivative
 in `build/fr/handoff/` and writes its tables into `doc/generated/fr/`, with the slack through the
 ports and the density of each layer. These come from the kit's density deck on the same GDS, so run
-`make VARIANT=fr EXTRA_DRC_DECKS=density extra-drc` first (about 26 minutes for both levels at four threads).
+`make VARIANT=fr EXTRA_DRC_DECKS=density extra-drc` first (8.4 and 23.7 minutes side by side in
+run 026, with `-j 2` and `EXTRA_DRC_THREADS=2`).
 
 `make signoff` also writes the timing views that `make handoff` takes. For a release, record the
 figures in runs of their own if the layout changed (`signoff run signoff/LEVEL.toml --only ...
@@ -201,7 +205,8 @@ reports (`DIR/LEVEL.json`) and the record, and `scripts/gds_digest.py` tells whe
 the same layout apart from their dates. The hand-off delivers stand-alone constraints for each
 level, mode and corner (`LEVEL_MODE_CORNER.sdc`), resolved by the timer from the committed ones.
 `make extra-drc` runs the kit's extra DRC rules and its density rules with KLayout on each level's
-final GDS (up to an hour and a half a level), which the sign-off command leaves out of any design
+final GDS (96 minutes for release 1.1's top in run 017 and 181 minutes for the derivative's top in
+run 024; the extra rules run on one core), which the sign-off command leaves out of any design
 of over 10,000 cells, at a release as well: a release run of this block judges neither, and runs
 017 and 020 judged them on the release GDS. After `make signoff`, `make fill-bound` times both
 levels with their fill as grounded metal, since sign-off does not extract fill, and
