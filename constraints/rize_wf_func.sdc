@@ -28,6 +28,18 @@ set_case_analysis 0 [get_ports scan_mode]
 # Scan flops take their functional input.
 set_case_analysis 0 [get_ports scan_en]
 
+# SPARE CLOCK GATES
+# The timer takes the tied-low enable of a spare cluster's clock gate as a constant and stops the
+# clock there, though the gate passes it in shift through its test enable. The spare flops would
+# then launch unclocked paths into the scan inputs of their chain neighbours, so each such gate is
+# timed open. In functional mode that only adds paths that never switch. A gate that a metal-only
+# change has given a real enable keeps its own timing.
+foreach enable [get_pins -quiet spare_*_cg_*/GATE] {
+  if { [string match *_lo [get_full_name [get_nets -of_objects $enable]]] } {
+    set_case_analysis 1 $enable
+  }
+}
+
 # DERATES
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

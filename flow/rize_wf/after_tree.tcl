@@ -9,6 +9,15 @@ read_sdc $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# SPARE FLOPS AND CLOCK GATES
+# Held from here on like the other spares. Held before the tree, they stop the tree builder, and
+# before the port buffers, the buffering of scan_en.
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [string match spare_* [$inst getName]] } {
+    $inst setDoNotTouch 1
+  }
+}
+
 # REPAIR
 repair_timing_helper
 detailed_placement

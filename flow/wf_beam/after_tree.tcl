@@ -180,6 +180,15 @@ if { [info exists ::env(BOUNDARY_CLOCK_WINDOW)] } {
   source [file join [file dirname [info script]] boundary_clock.tcl]
 }
 
+# SPARE FLOPS AND CLOCK GATES
+# Held from here on like the other spares. Held before the tree, they stop the tree builder, and
+# before the port buffers, the buffering of scan_en.
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [string match spare_* [$inst getName]] } {
+    $inst setDoNotTouch 1
+  }
+}
+
 # REPAIR
 repair_timing_helper
 detailed_placement

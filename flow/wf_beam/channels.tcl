@@ -6,3 +6,9 @@ foreach blockage [[ord::get_db_block] getBlockages] {
     odb::dbBlockage_destroy $blockage
   }
 }
+
+# CELL PADDING
+# Only where the level's configuration asks for it
+if { [info exists ::env(PLACE_PAD_MASTERS)] } {
+  set_placement_padding -masters $::env(PLACE_PAD_MASTERS) -right $::env(PLACE_PAD_SITES)
+}

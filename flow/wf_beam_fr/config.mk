@@ -84,6 +84,13 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(WF_BEAM_FLOW)/read_nets.tcl
 export POST_GLOBAL_PLACE_TCL = $(WF_BEAM_FLOW)/read_registers.tcl
 export PRE_DETAIL_PLACE_TCL = $(WF_BEAM_FLOW)/channels.tcl
+# The sample-pair multiplexers' pins crowd the Metal2 edges over (490, 800)
+# to (600, 860) um, where their cells fill 41% of the window at the placement
+# target and global routing ended 7 tracks over on 7 edges (run 025). A site of
+# padding on the right of their masters at legalization spreads the pins, and
+# global routing ended 2 tracks over on 2 edges with the spares in place.
+export PLACE_PAD_MASTERS = sg13g2_a21oi_1 sg13g2_nand3_1 sg13g2_o21ai_1 sg13g2_nand2_1 sg13g2_a21o_1
+export PLACE_PAD_SITES = 1
 
 # SPARE CELLS
 # Clusters of spare gates and scan flops for metal-only changes, placed after
