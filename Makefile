@@ -298,6 +298,9 @@ spare-distance-test:
 	@sed -E 's/^( *- spare_c07_dff_clk_core_0) sg13g2_sdfrbpq_1 /\1 sg13g2_sdfrbpq_2 /' $(SPARE_DEF_wf_beam) \
 	  > $(SPARE_TEST)/resized.def
 	@$(call spare_expect,$(SPARE_TEST)/resized.def,1,spare_c07_dff_clk_core_0 is sg13g2_sdfrbpq_2,a spare flop resized)
+	@sed -E 's/ \( spare_c07_dff_clk_core_0 RESET_B \)//; s/^( *- spare_c07_hi )/\1( spare_c07_dff_clk_core_0 RESET_B ) /' \
+	  $(SPARE_DEF_wf_beam) > $(SPARE_TEST)/tied_reset.def
+	@$(call spare_expect,$(SPARE_TEST)/tied_reset.def,1,RESET_B on spare_c07_hi$(comma) which a tie cell drives,a spare flop's reset tied)
 	@$(call spare_drop,spare_,$(SPARE_TEST)/no_spares.def)
 	@$(call spare_expect,$(SPARE_TEST)/no_spares.def,1,clusters: 0 found,a layout without spares)
 	@head -n 1000000 $(SPARE_DEF_wf_beam) > $(SPARE_TEST)/cut.def

@@ -46,13 +46,23 @@ if { $scan_port eq "NULL" } {
 }
 set scan_enable [$scan_port getNet]
 
-# Reset of a clock: that of the nearest flop on the clock's root net
+# Reset of a clock: that of the nearest flop on the clock's root net whose
+# reset is driven by logic. Flops without a reset have theirs on a tie cell.
+proc tied { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]] } {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc root_flops { net } {
   set flops {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     set reset [$inst findITerm RESET_B]
-    if { [[$iterm getMTerm] getName] ne "CLK" || $reset eq "NULL" || [$reset getNet] eq "NULL" } {
+    if { [[$iterm getMTerm] getName] ne "CLK" || $reset eq "NULL" || [$reset getNet] eq "NULL" || [tied [$reset getNet]] } {
       continue
     }
     set box [$inst getBBox]

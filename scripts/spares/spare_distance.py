@@ -410,6 +410,14 @@ def check_cluster(layout, mix, ident, cells):
                 notes.add(f'{gated} buffered')
             if pins.get('D') != nets[entry['tie']]:
                 faults.append(f'{name}/D on {pins.get("D", "no net")}, not {nets[entry["tie"]]}')
+            # The reset must be a real one, like the design's flops'
+            reset = pins.get('RESET_B')
+            driver = layout.drivers.get(reset, (None,))[0] if reset is not None else None
+            components = layout.design['components']
+            if driver is None and reset not in layout.port_of:
+                faults.append(f'{name}/RESET_B on {reset or "no net"}, which nothing drives')
+            elif driver in components and components[driver]['master'].startswith('sg13g2_tie'):
+                faults.append(f'{name}/RESET_B on {reset}, which a tie cell drives')
             for pin in outputs:
                 if pins.get(pin) is not None and not layout.scan_only(pins[pin]):
                     faults.append(f'{name}/{pin} drives more than the scan chain')
