@@ -92,6 +92,7 @@ model:
 include scripts/targets.mk
 include scripts/extra_drc.mk
 -include tools/fill_bound.mk
+-include tools/eco.mk
 
 # PLACED PARTITION
 # make wf_beam-placed runs the partition through detailed placement and writes its DEF and
@@ -117,6 +118,10 @@ wf_beam-check-floorplan: $(WF_BEAM_PLACED_DEF)
 include tools/ci.mk
 include tools/equiv.mk
 include tools/scan.mk
+
+# Trials of the metal-only ECO stage
+include scripts/eco/eco.mk
+include tools/trial.mk
 
 # CONTINUOUS INTEGRATION
 # Each step runs make on its targets with its output in build/ci/STEP.log, and records

@@ -1,0 +1,2 @@
+u_autocorr.gate_amp_low
+u_cfg_regs.amp_test_off

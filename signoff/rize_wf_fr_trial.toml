@@ -1,0 +1,111 @@
+include = "signoff/rize_wf_fr.limits.toml"
+design = "designs/rize_wf_fr_trial.json"
+patience = 3
+
+# A study of the same layout, such as the fill bound, names its own DEF with -D layout_def=PATH
+[vars]
+layout_def = "build/fr/trial/rize_wf/final/rize_wf.def"
+
+[files]
+synth = "build/fr/trial/rize_wf/synth/rize_wf.v"
+def = "$layout_def"
+gds = "build/fr/trial/rize_wf/final/rize_wf.gds"
+
+# The trial starts from release 2.1's routed layout
+[frozen]
+start = "build/fr/rize_wf/final/rize_wf.def"
+keep = ["base_layers", "pins", "outline"]
+reason = "the trial is a metal-only ECO, which reconnects spare cells placed with release 2.1 and reroutes the touched nets alone"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rize_wf_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rize_wf_shift.sdc"]
+
+# Ports that the specification's budgets leave open: clocks, resets, scan pins in functional
+# mode and functional pins in shift mode, at the tightest of the interface budgets
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "wf_beam"
+lef = "build/fr/wf_beam/views/wf_beam.lef"
+gds = "build/fr/wf_beam/final/wf_beam.gds"
+lib = { slow = "build/fr/wf_beam/views/wf_beam_slow.lib", typical = "build/fr/wf_beam/views/wf_beam_typ.lib", fast = "build/fr/wf_beam/views/wf_beam_fast.lib" }
+# The derivative partition's own sign-off run
+report = "build/fr/signoff/wf_beam/report.json"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after placement, and the RTL ties scan_out low and leaves scan_in unread"
+
+# RESETS
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+to = ["u_beam*.rst_core_n"]
+modes = ["func"]
+reason = "each partition takes the raw core reset into its own reset synchronizer, which the partition's own sign-off checks as a reset crossing"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+modes = ["func"]
+reason = "raw asynchronous core reset into the top's reset synchronizers and the core-reset level in clk_fabric"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_fabric_n"]
+to = ["u_cfg_xfer.u_fabric_level.capture"]
+modes = ["func"]
+reason = "HRESETn reaches clk_core only through the capture flop of the fabric-reset level"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_fabric_n"]
+modes = ["func"]
+reason = "HRESETn is asserted asynchronously and released on clk_fabric by the system, as AHB-Lite requires, so the fabric registers take it directly and the constraints time its release against clk_fabric"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_fabric_n"]
+modes = ["shift"]
+reason = "scan mode bypasses the reset synchronizers, and the tester holds both resets steady while it shifts"
+
+# CLOCK DOMAINS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_xfer.run_fabric", "u_cfg_xfer.request", "u_cfg_xfer.ack", "u_cfg_xfer.core_idle"]
+reason = "enable level, request and acknowledge of the transfer handshake, and the core idle level, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_dist.marker_toggle", "u_dist.beam_order_toggle"]
+reason = "error events cross as toggles, one synchronizer for each kind"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_xfer.held_index", "u_cfg_xfer.held_data"]
+reason = "index and data are held by the fabric side while the request is up, and the core takes them only on the synchronized request"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "AHB-Lite SEQ and NONSEQ transfers are served alike, since every register access is a single word, so only htrans[1] is decoded"
+
+# The die is over 12 mm2, and the kit's extra rules run on one core. The command leaves them out of
+# any design of over 10,000 cells, at a release as well, so they are not run at either level.
+[decks]
+extra_rules = false
