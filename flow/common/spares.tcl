@@ -47,14 +47,38 @@ if { $scan_port eq "NULL" } {
 set scan_enable [$scan_port getNet]
 
 # Reset of a clock: that of the nearest flop on the clock's root net whose
-# reset is driven by logic. Flops without a reset have theirs on a tie cell.
+# reset comes from a reset synchronizer. Flops without a reset have theirs on a
+# tie cell, and the synchronizers' first stages take the raw reset port, which
+# the crossing rules allow for those stages alone.
 proc tied { net } {
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]] } {
+  set seen {}
+  while { $net ni $seen } {
+    lappend seen $net
+    if { [llength [$net getBTerms]] > 0 } {
+      return 1
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver eq "" } {
+      return 1
+    }
+    set master [[$driver getMaster] getName]
+    if { [string match sg13g2_tie* $master] } {
+      return 1
+    }
+    if { ![regexp {^sg13g2_(buf|inv)_} $master] } {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+    if { $net eq "NULL" } {
       return 1
     }
   }
-  return 0
+  return 1
 }
 
 proc root_flops { net } {
