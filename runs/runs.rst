@@ -50,11 +50,12 @@ run  id                        level    stage reached              WNS (ns)  TNS
 023  023_derivative_signoff    wf_beam  GDS, sign-off              +1.046    0         +0.030     10        0    1,275,129   52.3%        c63a1d525d8e
 023  023_derivative_signoff    rize_wf  GDS, sign-off, skew miss   +1.268    0         +0.072     6         0    321,621     n/a          86c8364a9c63
 024  024_derivative_balanced   wf_beam  GDS, sign-off              +1.102    0         +0.098     12        0    1,276,325   52.4%        c63a1d525d8e
-024  024_derivative_balanced   rize_wf  GDS, sign-off              +0.859    0         +0.087     0         0    321,240     n/a          0643af114b3e
+024  024_derivative_balanced   rize_wf  GDS, sign-off              +0.859    0         +0.087     0         0    321,240     n/a          e907bf201f58
 025  025_derivative_grt        wf_beam  route, attempt 1, flow     +0.967    0         +0.087     1         0    1,273,848   52.3%        c63a1d525d8e
 025  025_derivative_grt        wf_beam  route, attempt 2, flow     +0.797    0         +0.092     1         0    1,273,641   52.3%        c63a1d525d8e
 025  025_derivative_grt        wf_beam  global route, attempt 3    n/a       n/a       n/a        1         n/a  n/a         n/a          c63a1d525d8e
 026  026_release               wf_beam  GDS, release sign-off      +1.102    0         +0.098     7         0    1,276,325   52.4%        c63a1d525d8e
-026  026_release               rize_wf  GDS, release sign-off      +0.859    0         +0.087     0         0    321,240     n/a          0643af114b3e
+026  026_release               rize_wf  GDS, release sign-off      +0.859    0         +0.087     0         0    321,240     n/a          e907bf201f58
+027  027_spares                wf_beam  global route, pass 3        +0.875    0         +0.100     3         n/a  1,282,083   52.6%        c63a1d525d8e
+027  027_spares                rize_wf  global route, pass 3        +0.962    0         +0.057     5         n/a  n/a         n/a          e907bf201f58
 ===  ========================  =======  =========================  ========  ========  =========  ========  ===  ==========  ===========  ============
-
