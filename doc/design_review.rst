@@ -525,7 +525,7 @@ Each fix is part of the plan as it now stands. The tests belong to the release
        connects the gate's enable and the flops' data only, and touches no
        clock net.
      - sign-off clock checks of the trial, boundary skew script on the trial
-       layout (release 2.1 runs)
+       layout (not yet run)
    * - E2
      - Antenna repair adding cells. The router's antenna repair of a change
        inserts a diode, which alters the base layers, and the change is no
@@ -535,7 +535,8 @@ Each fix is part of the plan as it now stands. The tests belong to the release
        mends antenna faults by a change of layer or with those diodes, and
        fails rather than insert a cell.
      - sign-off of the trial, with the ``[frozen]`` check keeping
-       ``base_layers``, and its antenna check (release 2.1 runs)
+       ``base_layers``, and its antenna check (``frozen`` passed on
+       hand-made patches at both levels in run 027; the trial not yet run)
    * - E3
      - Full scan with used spares. A spare flop left off the chains is not
        covered by scan, and stitching it in once it is used changes the chain
@@ -546,7 +547,7 @@ Each fix is part of the plan as it now stands. The tests belong to the release
        flops each. They shift with the chain and hold in functional mode, and
        a change connects only their data.
      - scan shift simulation of release 2.1 and of the trial, with equal
-       chain lengths (release 2.1 runs)
+       chain lengths (not yet run)
    * - E4
      - Area budget without reserve. The routed partition stood at 52.4% in
        release 2.0 (run 026). Spending the whole 0.6 points under 53% on
@@ -556,7 +557,8 @@ Each fix is part of the plan as it now stands. The tests belong to the release
      - Spares with their ties and diodes take at most 0.4 points of the core
        (9,748 um2). The 19 planned clusters take 7,239.46 um2, 0.297 points.
      - utilization check on the routed release 2.1 partition, with the spare
-       area stated (release 2.1 runs)
+       area stated (spare area 0.2971 points in run 027; the utilization
+       check of a signed-off layout not yet run)
    * - E5
      - Trial against the locked testbench. A trial that changes a compare
        alters result beats that the bench checks, and a new register field
@@ -567,7 +569,8 @@ Each fix is part of the plan as it now stands. The tests belong to the release
        test beside it checks the new behaviour.
      - sign-off of the trial, which runs the locked testbench, and the test
        beside it, which fails on the released RTL and passes on the trial
-       (release 2.1 runs)
+       (the test beside the bench as required in run 027; the trial's
+       sign-off not yet run)
    * - E6
      - Flops far from any cluster. With the clusters kept out of the SRAM pin
        channels, the read data registers there stand about 800 um from the
@@ -578,7 +581,8 @@ Each fix is part of the plan as it now stands. The tests belong to the release
        Every flop must be within 400 um of a complete cluster with flops of
        its clock.
      - spare distance check on the routed partition, seen to fail once with
-       a cluster removed (release 2.1 runs)
+       a cluster removed (run 027: 364.35 um at worst in the partition;
+       181 flops over without c00; the top had 3 flops over)
 
 Bench and flow runs
 -------------------

@@ -1414,7 +1414,10 @@ only, and the buffer is a _4. Areas are those of the kit's cell outlines.
 
 The four clusters at the top's west end stand over the register block, which
 has flops of both clocks. They hold a second clock gate and two more flops, for
-clk_fabric, and come to 27 cells and 538.877 um2.
+clk_fabric, and come to 27 cells and 538.877 um2. The register block spills into
+both bands up to x = 470 um, and the capture flop of the core-reset level, a
+clk_fabric flop, stands in the north band at x = 2,211 um, so the band clusters
+n550, s550 and n2350 hold the same two clocks.
 
 Sites and keep-outs
 -------------------
@@ -1454,11 +1457,11 @@ or does not fit in its rows.
    * - top
      - n550 to n5950
      - north band, y = 1,572.48 at x = 550 to 5,950 every 600
-     - clk_core
+     - clk_core, and clk_fabric at n550 and n2350
    * - top
      - s550 to s5950
      - south band, y = 11.34 at the same x
-     - clk_core
+     - clk_core, and clk_fabric at s550
 
 The band clusters take the four rows along the die edge, away from the
 partition pins and the trunk's middle row. The keep-outs are these:
@@ -1483,13 +1486,17 @@ Each clock gate of a cluster is a sink of the ungated tree. Its CLK pin is
 joined to the clock's root net before the tree is built, its enable (GATE) is
 tied low, and its test enable (SCE) is on ``scan_en``. The cluster's spare
 flops of that clock hang on its output. Each flop's RESET_B is on the reset
-net of the nearest design flop of the same clock. The west-end clusters of the
-top have a gate and flops for each of clk_core and clk_fabric.
+net of the nearest design flop of the same clock whose reset comes from a reset
+synchronizer. A reset on a tie cell, or one that reaches the reset port through
+buffers alone, is passed over, since only a synchronizer's first stage may take
+the raw reset. The clusters with clk_fabric flops have a gate and flops for
+each of clk_core and clk_fabric.
 
 The spare flops are stitched into their clock's chains by the same
 location-ordered stitch as the design's flops. The partition's four chains
 hold 1,240 flops each, against 1,230 and 1,231 without spares. The top's
-chains hold ... (to be filled from the release 2.1 runs).
+chains hold 400, 400, 400 and 399 flops of clk_core after the partitions and
+1,310 of clk_fabric, against 388, 388, 388, 387 and 1,296 without spares.
 
 While ``scan_en`` is asserted the gates pass the clock and the spare flops
 shift with their chains. In functional mode the gates stay closed, so the
@@ -1538,12 +1545,13 @@ the growth of the tree and of repair.
    * - partition, 19 clusters of 381.024 um2
      - 7,239.46
      - 0.297
-   * - top, 20 clusters of 381.024 um2 and 4 of 538.877 um2
-     - 9,775.99
+   * - top, 17 clusters of 381.024 um2 and 7 of 538.877 um2
+     - 10,249.55
      -
 
-The routed utilization of release 2.1 and the spare area that it holds
-are ... (to be filled from the release 2.1 runs).
+The spare distance check states the spare area of a routed layout unrounded,
+and holds the partition's to 0.4 points. Run 027 measured 7,239.456 um2
+(0.2971 points) in the partition and 10,249.5456 um2 at the top.
 
 Metal-only changes
 ------------------
