@@ -113,6 +113,12 @@ a fresh clone of that commit with an empty build folder (53 minutes with `ORFS_T
 `SIGNOFF_RUN_CORES=8` and `TARGETS_THREADS=4`, the defaults), every project check passed
 on it, and its layout is run 024's, with equal GDS.
 
+At the head the derivative carries spare cells for metal-only changes (Rize-WF specification,
+Spare cells and metal-only changes), and its layout is not signed off: run 027 has what was laid
+out and checked, and what is open. Release 2.0 builds from its own commit. The metal-only ECO
+stage (`make VARIANT=fr eco-LEVEL ECO_PATCH=FILE`) and the trial changes in `eco/trial` are tried
+on that work only and are not released.
+
 ![Rize-WF full-rate derivative, routed top](doc/figures/rize_wf_fr_final.png)
 
 The frozen outline, now a goal on the die area in the locked limits of both levels, is a
