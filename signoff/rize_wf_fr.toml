@@ -69,8 +69,17 @@ reason = "HRESETn reaches clk_core only through the capture flop of the fabric-r
 [[crossing]]
 scheme = "other"
 from = ["rst_fabric_n"]
+to = [
+  "u_ahb_regs.*", "u_cfg_xfer.request", "u_cfg_xfer.pending", "u_cfg_xfer.engine",
+  "u_cfg_xfer.held_index", "u_cfg_xfer.held_data", "u_cfg_xfer.run_fabric",
+  "u_cfg_xfer.settle_fabric", "u_cfg_xfer.settle_core_reset", "u_cfg_xfer.core_in_reset_last",
+  "u_cfg_xfer.marker_seen", "u_cfg_xfer.marker_change", "u_cfg_xfer.beam_order_seen",
+  "u_cfg_xfer.beam_order_change", "u_cfg_xfer.u_ack_sync.*", "u_cfg_xfer.u_idle_sync.*",
+  "u_cfg_xfer.u_marker_sync.*", "u_cfg_xfer.u_beam_order_sync.*", "u_cfg_xfer.u_core_level.*",
+  "spare_*_dff_clk_fabric_*"
+]
 modes = ["func"]
-reason = "HRESETn is asserted asynchronously and released on clk_fabric by the system, as AHB-Lite requires, so the fabric registers take it directly and the constraints time its release against clk_fabric"
+reason = "HRESETn is asserted asynchronously and released on clk_fabric by the system, as AHB-Lite requires, so the register block, the fabric side of the configuration transfer and the clk_fabric spare flops take it directly and the constraints time its release against clk_fabric"
 
 [[crossing]]
 scheme = "other"
