@@ -215,10 +215,12 @@ Handshake
 
 A sample is accepted on a rising edge of clk_core at which ``bf_valid`` and
 ``bf_ready`` are both 1. ``bf_ready`` is registered and does not depend on
-``bf_valid`` in the same cycle. Each accepted sample is handled by the rules
-below, including one accepted just before ``bf_ready`` falls. When the core's
-ENABLE falls, the samples that have been accepted but not yet checked against
-the line position are discarded with the line in progress.
+``bf_valid`` in the same cycle. The source may lower ``bf_valid`` or change the
+sample, its beam and its markers at any edge before the sample is accepted.
+Each accepted sample is handled by the rules below, including one accepted
+just before ``bf_ready`` falls. When the core's ENABLE falls, the samples that
+have been accepted but not yet checked against the line position are discarded
+with the line in progress.
 
 Sample order and line acceptance
 --------------------------------
@@ -321,14 +323,14 @@ when it
   STATUS.CORE_RESET is 1, or
 * writes ENS_LEN with ``ahb_hwdata[4:0]`` outside 8 to 16.
 
-The configuration write check uses STATUS as it is during the write's
-address phase. For CTRL.ENABLE it uses the value being written when a CTRL
-write has its data phase in that same cycle, and the register otherwise. The
-ENS_LEN range depends on the write data, which arrives in the data phase, so
-an ENS_LEN write that passes the address-phase checks takes one wait state. A
-legal value then ends with OKAY, and an illegal one with the two-cycle ERROR
-after the wait state. Every other accepted write has no wait state, and every
-read of a mapped register has one.
+The configuration write check uses STATUS as it is in the cycle in which the
+write is selected (``ahb_hready`` = 1). For CTRL.ENABLE it uses the value
+being written when a CTRL write has its data phase in that same cycle, and the
+register otherwise. The ENS_LEN range depends on the write data, which arrives
+in the data phase, so an ENS_LEN write that passes the address-phase checks
+takes one wait state. A legal value then ends with OKAY, and an illegal one
+with the two-cycle ERROR after the wait state. Every other accepted write has
+no wait state, and every read of a mapped register has one.
 
 Each row below lists the data-phase cycles as (``ahb_hreadyout``,
 ``ahb_hresp``).
@@ -458,12 +460,12 @@ Error events
 
 ERROR bits are sticky. A bit is set by an error event of its kind and is
 cleared by writing 1 to it. Writing 0 has no effect. The core passes each kind
-of event to clk_fabric as a toggle that changes at most once every 8 core
-cycles, so events of one kind within 8 core cycles count as one. That is
-enough, since the bit is sticky. Events are ignored while CORE_RESET is 1 and
-for 3 fabric cycles after it falls, and for the first 7 fabric cycles after a
-fabric reset. An event in the same cycle as a write of 1 to its bit leaves the
-bit set.
+of event to clk_fabric as a toggle. An event that comes while the last change
+of either toggle is less than 8 core cycles old waits for the end of those 8
+cycles, and events that wait together make one change. That is enough, since
+the bit is sticky. Events are ignored while CORE_RESET is 1 and for 3 fabric
+cycles after it falls, and for the first 7 fabric cycles after a fabric reset.
+An event in the same cycle as a write of 1 to its bit leaves the bit set.
 
 
 Configuration transfer
@@ -472,10 +474,11 @@ Configuration transfer
 A write to a configuration register sets its pending bit, so a STATUS read
 right after it returns PENDING = 1. The transfer engine sends pending
 registers to the core one at a time, lowest configuration index first, while
-STATUS.IDLE is 1 and STATUS.CORE_RESET is 0. After a register is sent, the
-core and all four partitions hold its value. PENDING falls when no bit is
-pending and the handshake of the last transfer is over, that is when the
-acknowledge has fallen again.
+STATUS.IDLE is 1 and STATUS.CORE_RESET is 0. Each transfer starts on the first
+clk_fabric edge after a register is pending, the engine is free and these
+conditions hold. After a register is sent, the core and all four partitions
+hold its value. PENDING falls when no bit is pending and the handshake of the
+last transfer is over, that is when the acknowledge has fallen again.
 
 The transfer times are given under Response times. Software waits for
 PENDING = 0 rather than for a fixed time.
@@ -544,7 +547,7 @@ Response times
 These are the times of the design. Edges are counted from the event. Where
 a synchronizer flop can go metastable, the time can be one edge later, as
 given in parentheses. A STATUS or ERROR change is seen by a read whose data
-phase starts after the edge named.
+phase starts on or after the edge named.
 
 .. list-table::
    :header-rows: 1
@@ -573,7 +576,7 @@ phase starts after the edge named.
      - next clk_fabric edge
    * - ``rst_core_n`` rises, no input
      - IDLE = 1
-     - about 340 to 360 ns
+     - 39th clk_core edge (40th), then the 2nd clk_fabric edge (3rd)
    * - ``rst_fabric_n`` falls
      - ``bf_ready`` = 0
      - 3rd clk_core edge (4th within the capture flop's recovery time)
@@ -583,26 +586,31 @@ phase starts after the edge named.
    * - CTRL write of ENABLE = 0
      - RUN = 0
      - the clk_fabric edge that ends the data phase
+   * - CTRL write of ENABLE = 1, with CORE_RESET = 0 in the data phase and
+       nothing pending after it
+     - RUN = 1
+     - the clk_fabric edge that ends the data phase
    * - RUN falls
      - ``bf_ready`` = 0
      - 3rd clk_core edge (4th)
    * - RUN rises
      - ``bf_ready`` = 1, if no other cause holds it low
      - 3rd clk_core edge (4th)
-   * - core idle, after the last result is taken
+   * - last result beat taken, no sample accepted after it
      - IDLE = 1
-     - 31 consecutive idle clk_core cycles, the status chain and 2
-       clk_fabric edges (3)
+     - 36th clk_core edge, then the 2nd clk_fabric edge (3rd)
    * - error sample taken from the input register
      - its error toggle changes
-     - that clk_core edge, or up to 7 cycles later while the previous toggle
-       change is less than 8 cycles old
+     - that clk_core edge, or up to 7 cycles later while the last change of
+       either toggle is less than 8 cycles old
    * - error toggle changes
      - ERROR bit = 1
      - 4th clk_fabric edge (5th)
    * - transfer of one register starts
-     - core and partitions hold the value, next transfer may start
-     - about 10 clk_fabric cycles
+     - core and partitions hold the value, and the engine is free for the
+       next transfer
+     - 8th to 10th clk_fabric edge, by the phase between the clocks,
+       metastability included
    * - reload of all 70 registers starts
      - PENDING = 0
      - 14.0 to 14.4 us
@@ -653,7 +661,10 @@ follows.
        same cycle.
      - The event wins and the bit stays set.
    * - Events of one error kind follow each other within 8 core cycles.
-     - The bit is set once. No event is lost from the sticky bit.
+     - The first event sets the bit, and the later ones together change the
+       toggle once more, 8 core cycles after the first one's change. A write
+       of 1 between the two arrivals therefore leaves the bit set, and no
+       event is lost from the sticky bit.
    * - An error event meets a reset of either domain.
      - It is ignored, within the times given under Error events.
    * - A read follows a write to the same register directly.

@@ -504,10 +504,12 @@ Clocks
      - 50 ps
      - ``wf_ahb_regs`` and the fabric side of ``wf_cfg_xfer``
 
-The two clocks are asynchronous to each other. The design has two modes. In
-``func`` both scan controls are 0. In ``shift`` both clocks run at 25 MHz
-(40 ns) with the same uncertainties, ``scan_mode`` is 1, and ``scan_en`` and
-the resets are timed inputs.
+The two clocks are asynchronous to each other. Each clock runs at its rated
+frequency, and the phase between them is free. Response times given in ns or
+us hold at those frequencies. The design has two modes. In ``func`` both scan
+controls are 0. In ``shift`` both clocks run at 25 MHz (40 ns) with the same
+uncertainties, ``scan_mode`` is 1, and ``scan_en`` and the resets are timed
+inputs.
 
 Resets
 ------
@@ -567,7 +569,8 @@ The distribution takes its copy of ENS_LEN from the stage of P1 as the write
 passes. The core raises the acknowledge five cycles after the write leaves
 the source, when it has passed P3. The engine drops the request when it sees
 the acknowledge and waits for the acknowledge to fall before the next
-register. One register takes about 10 fabric cycles.
+register. The time of one register is given in the Rize-WF interface,
+Response times.
 
 A core reset during a transfer clears the acknowledge and the broadcast. The
 engine then drops its request, waits for the synchronized acknowledge to
@@ -610,11 +613,11 @@ Only these signals cross between the domains:
   synchronized and edge-detected in clk_fabric
 * the two reset levels, through the capture structure above
 
-An error toggle changes at most once every 8 core cycles, so that clk_fabric
-sees every change, and events of one kind within those 8 cycles merge into one
-change. The fabric side ignores toggle changes while the core is in reset,
-because the core reset clears the toggles, and while its own synchronizers
-refill after a fabric reset.
+The two error toggles share one spacing counter in clk_core, long enough for
+clk_fabric to see every change. Events that come while it runs wait, and those
+that wait together make one change at its end. The fabric side ignores toggle
+changes while the core is in reset, because the core reset clears the toggles,
+and while its own synchronizers refill after a fabric reset.
 
 The clearing of the toggles must not reach ERROR after a short core reset
 either. The core-reset level falls on the third fabric edge after the release
@@ -626,8 +629,9 @@ last cycle in which it can show as an event starts on the fifth edge after the
 release. Events are therefore ignored for three fabric cycles after the level
 falls, counted by a 2-bit counter that restarts while the level is 1. With
 only the one cycle after the fall, the change from toggles cleared during a
-10 ns pulse arrived in the last ignored cycle, with no margin. The rules as
-seen at the ERROR register are given in the Rize-WF interface, Error events.
+10 ns pulse arrived in the last ignored cycle, with no margin. The spacing and
+the rules as seen at the ERROR register are given in the Rize-WF interface,
+Error events.
 
 
 Scan and clock gating
