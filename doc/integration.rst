@@ -456,7 +456,9 @@ alone.
 A metal-only change is made on the block's routed database by the ECO stage
 of the block's flow (``make VARIANT=fr eco-LEVEL ECO_PATCH=FILE``). The
 changed RTL is synthesized again, the fan-in of each changed register is
-mapped onto spares of the nearest cluster that holds it, and the stage
+mapped onto spares of the nearest cluster that holds it, leaving out the
+spares whose pins are covered by other nets' wires (``eco/LEVEL.blocked``),
+and the stage
 reconnects those spares, routes only the touched nets again, mends antennas
 by a layer change or the cluster's diodes, and redraws the metal fill. It
 adds, moves, removes or resizes no cell. The change keeps the base layers

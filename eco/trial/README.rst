@@ -67,8 +67,9 @@ The script works as follows:
   script stops when the two differ. A changed output port stops it too.
 - The fan-in cone of each changed register is cut at every trial net whose word, or its
   complement, is that of a net of the layout, register outputs and inputs among them. The cut can
-  land on an internal net, such as a clock gate's enable. A match over random patterns is no proof,
-  which the sign-off equivalence check supplies.
+  land on an internal net, such as a clock gate's enable. An input port's own net is taken only
+  where no other net carries its word, so the cut lands behind the port buffer. A match over random
+  patterns is no proof, which the sign-off equivalence check supplies.
 - Each cone gate maps onto the spare types, pin for pin where the kit's function matches a spare
   master, otherwise through its Liberty function. Buffers become wires, and a tri-state or
   sequential cell stops the script.
@@ -79,14 +80,16 @@ The script works as follows:
   of the changed registers and the drivers of the cut nets. When no cluster holds it all, the
   script takes the nearest free cell of each type.
 - The patch is checked for its rules: it touches no clock net, no ``CLK``, ``SCE``, ``SCD``,
-  ``RESET_B`` or ``SET_B`` of a flop and nothing but ``GATE`` of a clock gate, and every new net
-  has one driver and a load. It is then applied to a copy of the layout's connectivity, and every
+  ``RESET_B`` or ``SET_B`` of a flop and nothing but ``GATE`` of a clock gate, loads no input
+  port's net ahead of its buffer, and every new net has one driver and a load. It is then applied to a copy of the layout's connectivity, and every
   register's D must simulate as in the trial netlist.
 
 ``--check FILE`` runs the last two checks on a given patch. ``--taken FILE`` lists spares used by
-earlier patches. ``make VARIANT=fr trial-eco-test`` shows the script failing on three bad inputs:
-a cone gate made tri-state, every spare flop taken, and a patch with a multiplexer's data inputs
-swapped.
+earlier patches. ``eco/LEVEL.blocked``, where it exists, lists spares of the release layout that a
+patch must not use, because the router reaches their pins only by moving wires of other nets, which
+the ECO stage does not allow. ``make VARIANT=fr trial-eco-test`` shows the script failing on four
+bad inputs: a cone gate made tri-state, every spare flop taken, a patch with a multiplexer's data
+inputs swapped, and a patch that joins a spare's input to a data input port ahead of its buffer.
 
 Derived patches
 ---------------
@@ -98,9 +101,9 @@ Level      Registers                         Spare gates            Flops     Cl
 =========  ================================  =====================  ========  ===================
 wf_beam    ``gate_amp_low`` changed,         1 nor2, 2 mux2, 1 inv  1         c07, 619 um from
            ``amp_test_off`` new                                               the change
-rize_wf    ``marker_change``,                2 nor2, 2 mux2, 2 inv  2         w3, 141 um from the
-           ``beam_order_change`` changed,                                     change
-           ``error_mask[1:0]`` new
+rize_wf    ``marker_change``,                2 nor2, 2 mux2, 2 inv  2         w3, 323 um from the
+           ``beam_order_change`` changed,                                     change, since w2 is
+           ``error_mask[1:0]`` new                                            blocked
 =========  ================================  =====================  ========  ===================
 
 In the partition, the flops of 14 of the 19 clusters have their reset on the tie-high net of a

@@ -68,7 +68,7 @@
   [
    "spare_w3_mux2_0",
    "A1",
-   "ahb_hwdata[8]"
+   "net584"
   ],
   [
    "spare_w3_mux2_0",
@@ -88,7 +88,7 @@
   [
    "spare_w3_mux2_1",
    "A1",
-   "ahb_hwdata[9]"
+   "net585"
   ],
   [
    "spare_w3_mux2_1",

@@ -6,5 +6,5 @@ spare gates: 2 nor2, 2 mux2, 2 inv
 spare flops: u_ahb_regs.error_mask[0] on spare_w3_dff_clk_fabric_0, u_ahb_regs.error_mask[1] on spare_w3_dff_clk_fabric_1
 spares from: layout
 clusters: w3
-centre of the change: 190.7 1212.6 um, cluster centre 211.9 um away
+centre of the change: 142.1 1053.5 um, cluster centre 322.5 um away
 self-check: the patched layout's register inputs equal the trial netlist's on 4096 random patterns over register outputs and inputs, which is no proof

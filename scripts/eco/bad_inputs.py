@@ -67,6 +67,27 @@ def main():
     (out / "swapped.args").write_text(f"--check {out / 'swapped.json'}\n")
     (out / "swapped.expect").write_text("differs from the trial netlist\n")
 
+    # PORT NET
+    # The first spare input of the patch is joined to a data input port ahead of its buffer.
+    inputs = []
+    for match in re.finditer(r"^\s*input\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;", text, re.M):
+        high, low, name = match.groups()
+        if re.search(r"clk|rst|scan", name):
+            continue
+        inputs.append(f"{name}[{low}]" if high is not None else name)
+    if not inputs:
+        sys.exit(f"bad_inputs: {options.netlist} has no data input port")
+    patch = json.loads(Path(options.patch).read_text())
+    entry = next((entry for entry in patch["connect"]
+                  if entry[0].startswith("spare_") and entry[1] not in ("X", "Y", "Q") and entry[2] not in patch["nets"]),
+                 None)
+    if entry is None:
+        sys.exit(f"bad_inputs: {options.patch} joins no spare input to an existing net")
+    entry[2] = inputs[0]
+    (out / "port_net.json").write_text(json.dumps(patch, indent=1) + "\n")
+    (out / "port_net.args").write_text(f"--check {out / 'port_net.json'}\n")
+    (out / "port_net.expect").write_text("ahead of its port buffer\n")
+
     print(f"bad_inputs: {gate.group(2)} ({gate.group(1)}) made tri-state; {len(taken)} spare flops taken")
 
 

@@ -33,6 +33,8 @@ $(TRIAL)/rtl/applied.txt: $(TRIAL)/rtl/inputs.sha256
 # The patch of a level comes from its resynthesized trial netlist and the routed release
 # layout. Spare cells come from the layout, or from the planned sites while the layout has
 # none. The list beside each trial patch holds the registers that the change is meant to touch.
+# eco/LEVEL.blocked lists spares of the release layout that a patch must not use, because the
+# router reaches their pins only by moving wires of other nets.
 TRIAL_LIBERTY = $(STDCELL_SLOW_LIB)
 TRIAL_ROUTED_DEF = $(BUILD)/$(1)/final/$(1).def
 TRIAL_TAKEN ?=
@@ -46,7 +48,7 @@ $(PYTHON) scripts/eco/derive_patch.py --level $(1) \
   --release-registers $(BUILD)/$(1)/synth/$(1).registers.tsv --def $(2) \
   --liberty $(TRIAL_LIBERTY) $(addprefix --lef ,$(TRIAL_LEFS)) --spare-cells flow/common/spare_cells.txt \
   --sites '$(call spare_sites,$(1))' --expect eco/trial/$(1).changed \
-  $(if $(TRIAL_TAKEN),--taken $(TRIAL_TAKEN))
+  $(if $(TRIAL_TAKEN),--taken $(TRIAL_TAKEN)) $(if $(wildcard eco/$(1).blocked),--blocked eco/$(1).blocked)
 endef
 
 $(addprefix trial-eco-,$(TRIAL_LEVELS)): trial-eco-%: $(TRIAL)/$$*/synth/$$*.v
@@ -55,7 +57,7 @@ $(addprefix trial-eco-,$(TRIAL_LEVELS)): trial-eco-%: $(TRIAL)/$$*/synth/$$*.v
 trial-eco: $(addprefix trial-eco-,$(TRIAL_LEVELS))
 
 # Each bad input must end the derivation with its own message and a non-zero exit: a cone
-# gate that no spare replaces, every spare flop taken, and a patch that the check must refuse.
+# gate that no spare replaces, every spare flop taken, and two patches that the check must refuse.
 ECO_TEST := $(TRIAL)/eco_test
 
 trial-eco-test: $(TRIAL)/wf_beam/synth/wf_beam.v eco/trial/wf_beam.eco.json
@@ -63,7 +65,7 @@ trial-eco-test: $(TRIAL)/wf_beam/synth/wf_beam.v eco/trial/wf_beam.eco.json
 	@mkdir -p $(ECO_TEST)
 	$(PYTHON) scripts/eco/bad_inputs.py --netlist $< --patch eco/trial/wf_beam.eco.json --out $(ECO_TEST) \
 	  --spare-cells flow/common/spare_cells.txt --sites '$(call spare_sites,wf_beam)'
-	@for case in no_spare_type spares_out swapped; do \
+	@for case in no_spare_type spares_out swapped port_net; do \
 	  $(call derive_patch,wf_beam,$(call TRIAL_ROUTED_DEF,wf_beam)) $$(cat $(ECO_TEST)/$$case.args) \
 	    --out $(ECO_TEST)/$$case.json > $(ECO_TEST)/$$case.log 2>&1; \
 	  status=$$?; \
