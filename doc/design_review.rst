@@ -526,7 +526,8 @@ Each fix is part of the plan as it now stands. The tests belong to the release
        clock net.
      - sign-off clock checks of the trial, and boundary skew script on the
        trial layout (run 028: the partition trial at 0.116 ns slow and
-       0.063 ns fast, as released; the top trial at the same figures)
+       0.063 ns fast, as released; the top trial at the same figures, and
+       again in run 030 on its new patch)
    * - E2
      - Antenna repair adding cells. The router's antenna repair of a change
        inserts a diode, which alters the base layers, and the change is no
@@ -537,7 +538,8 @@ Each fix is part of the plan as it now stands. The tests belong to the release
        fails rather than insert a cell.
      - sign-off of the trial, with the ``[frozen]`` check keeping
        ``base_layers``, and its antenna check (run 028: ``frozen`` and
-       ``antenna`` passed at both levels; no change has needed a spare diode,
+       ``antenna`` passed at both levels, and at the top again in run 030; no
+       change has needed a spare diode,
        so the repair with diodes is untested)
    * - E3
      - Full scan with used spares. A spare flop left off the chains is not
@@ -550,7 +552,8 @@ Each fix is part of the plan as it now stands. The tests belong to the release
        a change connects only their data.
      - scan shift simulation of release 2.1 and of the trial, with equal
        chain lengths (runs 028 and 029: every chain shifts its length on both
-       trial netlists and on the release)
+       trial netlists and on the release; run 030 on the top trial's new
+       netlist)
    * - E4
      - Area budget without reserve. The routed partition stood at 52.4% in
        release 2.0 (run 026). Spending the whole 0.6 points under 53% on
@@ -572,7 +575,8 @@ Each fix is part of the plan as it now stands. The tests belong to the release
      - sign-off of the trial, which runs the locked testbench, and the test
        beside it, which fails on the released RTL and passes on the trial
        (run 027 for the test; run 028: the partition trial's sign-off passed
-       its ``bench`` check, and the top trial's passed its ``bench`` check)
+       its ``bench`` check, and the top trial's passed its ``bench`` check,
+       as it did in run 030, where its sign-off passed)
    * - E6
      - Flops far from any cluster. With the clusters kept out of the SRAM pin
        channels, the read data registers there stand about 800 um from the

@@ -62,4 +62,5 @@ run  id                        level    stage reached              WNS (ns)  TNS
 028  028_spares_closed         rize_wf  GDS, record sign-off       +1.270    0         +0.092     0         n/a  335,394     n/a          95bb0ab039df
 029  029_release               wf_beam  GDS, release sign-off      +1.140    0         +0.056     5         0    1,284,179   52.7%        c63a1d525d8e
 029  029_release               rize_wf  GDS, release sign-off      +1.270    0         +0.092     0         0    335,394     n/a          95bb0ab039df
+030  030_crossings_trial       rize_wf  trial ECO, sign-off        +1.270    0         +0.092     0         0    335,394     n/a          4ce99bfd3d0b
 ===  ========================  =======  =========================  ========  ========  =========  ========  ===  ==========  ===========  ============

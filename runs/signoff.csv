@@ -36,14 +36,14 @@ rize_wf_fr_trial,core_area_um2,1.1231e+07
 rize_wf_fr_trial,die_area_um2,1.12879e+07
 rize_wf_fr_trial,excepted_endpoints,12098
 rize_wf_fr_trial,exceptions,17
-rize_wf_fr_trial,hold_slack_ns,0.092032
+rize_wf_fr_trial,hold_slack_ns,0.091937
 rize_wf_fr_trial,max_delays_ns,67.333
 rize_wf_fr_trial,period_ns,8.333
 rize_wf_fr_trial,power_mw,112.284
 rize_wf_fr_trial,setup_slack_ns,1.27047
 rize_wf_fr_trial,synth_cells,11410
 rize_wf_fr_trial,timed_endpoints,21259
-rize_wf_fr_trial,wire_length_um,1.79691e+06
+rize_wf_fr_trial,wire_length_um,1.79665e+06
 wf_beam,bench_cycles,16261
 wf_beam,bench_samples_per_cycle,0.5038
 wf_beam,cell_area_um2,568352

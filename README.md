@@ -158,19 +158,18 @@ The table is release 2.1's, from run 029 unless another run is named.
 | Global route before detailed routing | no overflow | **5 tracks on 5 gcell edges** (run 025: 7) | none | 029 |
 | Placed cells | | 44,382 | 16,953 | 029 |
 | Hand-off read-back | slacks within 5 ps; views, GDS, cells, chains, spare tables | pass, every slack within 0.05 ps; spare tables read against the netlists | | 029, `make VARIANT=fr handoff` |
-| Metal-only ECO trial | SIGNOFF PASS with `[frozen]` keeping base layers, pins, outline | SIGNOFF PASS, 30 checks; 13 nets rerouted, 0 cells changed | SIGNOFF FAIL, 30 passed; miss `electrical` (`ahb_hwdata[8]` and `[9]` reach spare cells with no port buffer); 15 nets rerouted, 0 cells changed | 028 |
+| Metal-only ECO trial | SIGNOFF PASS with `[frozen]` keeping base layers, pins, outline | SIGNOFF PASS, 30 checks; 13 nets rerouted, 0 cells changed (run 028) | SIGNOFF PASS, 31 checks; 15 nets rerouted, none beside them, 0 cells changed (run 030) | 028, 030 |
 
 Open in the derivative:
 
 - The partition's global route ends one track over on each of 5 gcell edges, at the sample-pair
   multiplexers (7 in release 2.0, run 025). Detailed routing clears it with no violation.
 - TM2.c as in release 1.1, left to the chip.
-- The top's static IR drop rose from 0.094% to 0.173% with the spares' layout, within its 0.8%;
-  the cause was not traced.
+- The top's static IR drop rose from 0.094% to 0.173% with the spares' layout, within its 0.8%.
+  The worst point is at a clock trunk tap buffer in the south-west (run 030); the rise was not
+  traced further.
 - The spare diodes have not been needed by any change, so the stage's antenna repair with them
   is untested.
-- The top's trial ECO misses sign-off's `electrical` check: its patch joins two spare flops to
-  the AHB data ports ahead of their port buffers (run 028). The partition's trial passes.
 - The kit's extra rules on 2.1's GDS had not finished when this was written (run 028).
 
 Release 1.1 rebuilds unchanged: at the head of release 2.1 both 1.1 levels laid out again to GDS
