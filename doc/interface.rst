@@ -611,9 +611,11 @@ phase starts on or after the edge named.
        next transfer
      - 8th to 10th clk_fabric edge, by the phase between the clocks,
        metastability included
-   * - reload of all 70 registers starts
+   * - first transfer of a reload of all 70 registers starts, with no
+       configuration write during the reload
      - PENDING = 0
-     - 14.0 to 14.4 us
+     - 698th to 701st clk_fabric edge by the phase between the clocks, up to
+       the 703rd with metastability (13.96 to 14.06 us)
 
 The testbench checks the fabric-reset case against a bound of 8 clk_core
 cycles from ``rst_fabric_n`` falling to ``bf_ready`` = 0.
