@@ -116,9 +116,9 @@ Every figure below is from run 029 unless another run is named.
      - 029
    * - Kit's extra DRC rules
      - clean
-     - not finished at landing
-     - not finished at landing
-     - 028, same GDS
+     - 0 markers
+     - 0 markers
+     - 030, same GDS
    * - Global route before detailed routing
      - partition no worse than 7 tracks, top no overflow
      - 5 tracks over on 5 gcell edges
@@ -133,8 +133,9 @@ What was run
   trial sign-offs running beside it.
 * The record runs of run 028, ``make VARIANT=fr compare-runs`` against them and against a partial
   sign-off run of release 2.0's layout, and ``make VARIANT=fr fill-bound`` on the release layout.
-* The kit's density deck on the release GDS (16.2 and 38.2 minutes), and its extra rules on run
-  028's GDS, which has the release GDS's digest (``scripts/gds_digest.py``); see What is open.
+* The kit's density deck on the release GDS (16.2 and 38.2 minutes), and its extra rules on the
+  layouts of run 030, which have the release GDS's digest (``scripts/gds_digest.py``): no marker
+  at either level (73.7 and 121.2 minutes).
 * ``make VARIANT=fr handoff HANDOFF_RUN=029`` and ``make VARIANT=fr handoff-test`` in the release
   clone at commit 0472083, which fixes the pin table's reading of case values on pins and changes
   no layout or sign-off input: every read-back passed, every slack within 0.05 ps of sign-off.
@@ -161,15 +162,22 @@ What is open
 * **Partition global route.** 5 tracks over on 5 gcell edges at the sample-pair multiplexers,
   against 7 in release 2.0; detailed routing clears it.
 * **TM2.c.** As in 2.0, left to the chip.
-* **Top IR drop.** 0.173% against 0.094% in release 2.0, within the 0.8% budget; not traced.
+* **Top IR drop.** 0.173% against 0.094% in release 2.0, within the 0.8% budget. The worst
+  point lies at a clock trunk tap buffer in the south-west (run 030); the rise is not traced.
 * **Spare diodes.** No change has needed them, so the stage's antenna repair with diodes is
   untested.
 * **Record and release in one run.** As in 1.1.
-* **Top trial ECO.** Its sign-off passed 30 checks and missed ``electrical``: the derived patch
-  joins two spare flops to ``ahb_hwdata[8]`` and ``[9]`` ahead of their port buffers. The
-  patch derivation must take a port's buffered net; not changed (run 028).
-* **Kit's extra rules.** The decks on run 028's GDS, which has the release GDS's digest, had not
-  finished when this note was written (partition started again after a stray stop).
+
+Mended after the release, with the release layout unchanged (run 030):
+
+* **Top trial ECO.** Its first sign-off missed ``electrical``, because the derived patch joined
+  two spare flops to ``ahb_hwdata[8]`` and ``[9]`` ahead of their port buffers (run 028). The
+  derivation now cuts behind the port buffers and leaves out spares whose pins the router can
+  reach only by moving other nets (``eco/rize_wf.blocked``). The trial's sign-off then passed
+  31 checks.
+* **HRESETn crossing entry.** The top configurations' entry for HRESETn's fabric loads now names
+  those registers, so a clk_core load of ``rst_fabric_n`` other than the capture flop fails.
+  Sign-off passed at both levels on the release layout with it, without the release bars.
 
 Taking 2.1 in place of 2.0
 --------------------------

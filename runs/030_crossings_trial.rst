@@ -121,7 +121,29 @@ Kit decks
 
 The extra rules (``make VARIANT=fr -j 2 EXTRA_DRC_DECKS=extra extra-drc-wf_beam
 extra-drc-rize_wf EXTRA_DRC_THREADS=4``, deep mode) started at 05:47 UTC on this run's GDS.
-The partition's deck found no marker in its 272 rule categories (73.7 minutes at four threads,
-GDS sha256 ``4945f2b0...``)::
+Neither deck found a marker in its 272 rule categories: the partition's in 73.7 minutes and the
+top's in 121.2 minutes, at four threads each, side by side with the sign-off runs::
 
-   extra	total	0		272 rule categories, run in 73.7 min, peak 3.5 GB
+   wf_beam  extra  total  0  272 rule categories, run in 73.7 min, peak 3.5 GB, GDS sha256 4945f2b0...
+   rize_wf  extra  total  0  272 rule categories, run in 121.2 min, peak 5.6 GB, GDS sha256 15ba6644...
+
+With the density deck's TM2.c alone (runs 028 and 029), release 2.1's GDS meets the kit's decks
+as release 1.1's does.
+
+Full sign-off with the narrowed entry
+-------------------------------------
+
+The three top configurations ran in full after the change, on the same layouts, without
+``--record``, so that ``record`` compares with the recorded figures:
+
+=====================  ==========================================================  ==========
+level                  result                                                      time
+=====================  ==========================================================  ==========
+``rize_wf_fr``         SIGNOFF PASS, 31 passed, ``record`` 17 of 17                16 min 24 s
+``wf_beam`` (1.1)      SIGNOFF PASS, 30 passed, ``record`` 17 of 17                39 min 34 s
+``rize_wf`` (1.1)      SIGNOFF PASS, 31 passed, ``record`` 17 of 17                for both
+``rize_wf_fr_trial``   SIGNOFF PASS, 31 passed (above)                             15 min 12 s
+=====================  ==========================================================  ==========
+
+These are not release runs: the release bars were not applied, and the releases' own verdicts
+stand in runs 020 and 029.

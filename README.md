@@ -154,7 +154,7 @@ The table is release 2.1's, from run 029 unless another run is named.
 | Scan shift, reset, cell list | pass | 4 chains of 1,240, pass, pass | 5 chains, pass, pass | 029, project scripts |
 | Fill bound | every slack positive | +0.829 ns setup, +0.058 ns hold | +1.263 ns setup, +0.094 ns hold; skew 0.112 and 0.073 ns | 029, `make VARIANT=fr fill-bound` |
 | Kit's density rules | TM2.c alone | TM2.c alone | TM2.c alone | 029 |
-| Kit's extra DRC rules | no marker | not finished at landing | not finished at landing | 028, same GDS |
+| Kit's extra DRC rules | no marker | 0 markers | 0 markers | 030, same GDS |
 | Global route before detailed routing | no overflow | **5 tracks on 5 gcell edges** (run 025: 7) | none | 029 |
 | Placed cells | | 44,382 | 16,953 | 029 |
 | Hand-off read-back | slacks within 5 ps; views, GDS, cells, chains, spare tables | pass, every slack within 0.05 ps; spare tables read against the netlists | | 029, `make VARIANT=fr handoff` |
@@ -170,10 +170,14 @@ Open in the derivative:
   traced further.
 - The spare diodes have not been needed by any change, so the stage's antenna repair with them
   is untested.
-- The kit's extra rules on 2.1's GDS had not finished when this was written (run 028).
 
 Release 1.1 rebuilds unchanged: at the head of release 2.1 both 1.1 levels laid out again to GDS
 equal to run 020's apart from dates (run 029).
+
+After both releases, the crossings entry that covers HRESETn's direct loads at the top was
+narrowed to the clk_fabric registers it is meant for, so that any other clk_core load fails as
+an unlisted crossing. On the unchanged layouts of releases 1.1 and 2.1, sign-off then passed at
+every level without the release bars (run 030).
 
 ## Running it
 
