@@ -163,7 +163,8 @@ What is open
   against 7 in release 2.0; detailed routing clears it.
 * **TM2.c.** As in 2.0, left to the chip.
 * **Top IR drop.** 0.173% against 0.094% in release 2.0, within the 0.8% budget. The worst
-  point lies at a clock trunk tap buffer in the south-west (run 030); the rise is not traced.
+  point is the root buffer of the clock branch that feeds the west spare clusters' gates, in the
+  south-west corner, where 2.0 dropped 0.08 mV (run 030). Left as it is.
 * **Spare diodes.** No change has needed them, so the stage's antenna repair with diodes is
   untested.
 * **Record and release in one run.** As in 1.1.

@@ -111,10 +111,25 @@ and 0.063 ns fast on the functional pins, as for the release.
 Top IR drop
 -----------
 
-Release 2.1's top drops 0.173% against release 2.0's 0.094%, within the 0.8% limit. In the
-trial's static analysis, which matches the release's figure, the worst VDD point (2.08 mV)
-lies at the clock trunk's tap buffer ``clkbuf_0_clock_tap_14_net`` at (221, 272) um, in the
-south-west of the die. Release 2.0's map is not at hand, so the rise is not traced further.
+Release 2.1's top drops 0.173% against release 2.0's 0.094%, within the 0.8% limit. Release 2.0
+was laid out again from its commit in a clone (GDS digests ``97843eaa...`` and ``5fc9b883...``,
+as in run 026), and ``signoff run CONFIG --only power,ir`` ran at both of its levels:
+
+=============================  ================================  ================================
+static, slow, VDD              release 2.0                       release 2.1
+=============================  ================================  ================================
+worst drop                     1.12 mV (0.09%)                   2.08 mV (0.17%)
+worst point                    (3,146, 1,557) um, north edge     (221, 272) um, south-west
+drop within 15 um of           0.08 mV                           2.08 mV
+(221, 272) um
+=============================  ================================  ================================
+
+At the worst point of 2.1 stands ``clkbuf_0_clock_tap_14_net`` (``sg13g2_buf_8``), the root
+buffer of the clock trunk tap whose subtree now holds the clock gates of the spare clusters w0,
+w1 and s550. In release 2.0 that tap fed two tree buffers, and its root buffer stood at the
+south centre, (3,038, 26) um. The rise therefore comes with the spares' clock branch, which the
+tree builder rooted in the south-west corner of the register block. It stays within the limit,
+so the layout was not changed.
 
 Kit decks
 ---------

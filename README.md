@@ -166,8 +166,8 @@ Open in the derivative:
   multiplexers (7 in release 2.0, run 025). Detailed routing clears it with no violation.
 - TM2.c as in release 1.1, left to the chip.
 - The top's static IR drop rose from 0.094% to 0.173% with the spares' layout, within its 0.8%.
-  The worst point is at a clock trunk tap buffer in the south-west (run 030); the rise was not
-  traced further.
+  The worst point is the root buffer of the clock branch to the west spare clusters' gates, in
+  the south-west corner (run 030). Left as it is.
 - The spare diodes have not been needed by any change, so the stage's antenna repair with them
   is untested.
 
