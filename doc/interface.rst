@@ -526,7 +526,7 @@ is cleared. The core sees the fabric reset as ENABLE cleared. ``bf_ready``
 falls, a line in progress is dropped, and complete lines are processed with
 the configuration they started with and sent on ``res_*``.
 
-After the release the engine sends the reset values once the core is idle,
+After the release the engine sends the reset values when the core is idle,
 which waits for the receiver to take the last result. Software then writes
 the configuration and sets CTRL.ENABLE.
 
@@ -611,11 +611,17 @@ phase starts on or after the edge named.
        next transfer
      - 8th to 10th clk_fabric edge, by the phase between the clocks,
        metastability included
-   * - first transfer of a reload of all 70 registers starts, with no
+   * - first transfer of the reload after CORE_RESET falls starts, with no
        configuration write during the reload
-     - PENDING = 0
+     - PENDING = 0, after 70 transfers
      - 698th to 701st clk_fabric edge by the phase between the clocks, up to
        the 703rd with metastability (13.96 to 14.06 us)
+   * - ``rst_fabric_n`` rises, core idle, no configuration write
+     - PENDING = 0, after 71 transfers: the pending bits are set again in
+       the cycle the first transfer starts, so the first register is sent
+       twice
+     - 711th to 714th clk_fabric edge by the phase between the clocks, up to
+       the 716th with metastability (14.20 to 14.32 us)
 
 The testbench checks the fabric-reset case against a bound of 8 clk_core
 cycles from ``rst_fabric_n`` falling to ``bf_ready`` = 0.
@@ -663,10 +669,9 @@ follows.
        same cycle.
      - The event wins and the bit stays set.
    * - Events of one error kind follow each other within 8 core cycles.
-     - The first event sets the bit, and the later ones together change the
-       toggle once more, 8 core cycles after the first one's change. A write
-       of 1 between the two arrivals therefore leaves the bit set, and no
-       event is lost from the sticky bit.
+     - Events that wait make one change together, as given under Error
+       events. A write of 1 between two changes of the toggle leaves the bit
+       set by the second, and no event is lost from the sticky bit.
    * - An error event meets a reset of either domain.
      - It is ignored, within the times given under Error events.
    * - A read follows a write to the same register directly.

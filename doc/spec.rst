@@ -550,7 +550,8 @@ interface, Response times.
 * Fabric reset alone. The registers return to their reset values, so
   CTRL.ENABLE becomes 0 and all pending bits are set. The core sees the
   fabric-reset level and acts as if ENABLE were cleared. After the release
-  the engine sends all registers once the core is idle.
+  the engine sends all registers when the core is idle, in the time given
+  in the Rize-WF interface, Response times.
 * ENABLE cleared. The core stops taking input, drops a line that is only
   partly received, and finishes and sends the complete lines.
 
