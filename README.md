@@ -192,7 +192,7 @@ a count of passed and failed steps in `build/ci/summary.txt`:
 - the partition's scan shift and scan enable checks, and the four-state reset check of the top
 - the RTL and testbench elaborated at two and three MACs (`test=workload` and `test=odd_length`)
 - the full-rate derivative's lock, design and bench checks at both levels, and its synthesis with
-  the cell list (18 steps in 7 min 51 s from a fresh clone at commit f082dcf with an empty HOME,
+  the cell list (18 steps in 7 min 52 s from a fresh clone at commit 2cf7607 with an empty HOME,
   three steps side by side and the layout steps at four threads, as `CI_JOBS` and
   `CI_ORFS_THREADS` give by default)
 
